@@ -28,7 +28,61 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# Clock gates back where the placer put them
+# The builder moves each clock gate onto the root buffer of its own subtree, at
+# the centre of the gate's registers. The sync window's 128 entries each spread
+# over the whole window, so their gates and root buffers all landed in one
+# 20 um square at 93% cell area, where detailed routing stalled at about 1,100
+# violations (r11). Each gate goes back to its placed site, its subtree's root
+# buffer beside it, and every tree buffer that drives gates moves to the centre
+# of the gates it drives.
+set gate_sites {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set gate_sites [$inst getName] [$inst getLocation]
+    }
+}
+
 source flow/clock_$level.tcl
+
+proc pin_centre {pins} {
+    set sum_x 0; set sum_y 0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        incr sum_x $x; incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+set gate_drivers {}
+set roots_moved 0
+dict for {name site} $gate_sites {
+    set gate [$block findInst $name]
+    lassign $site x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        set root [$pin getInst]
+        if {$root eq $gate || ![string match BUF* [[$root getMaster] getName]]} continue
+        $root setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+        $root setPlacementStatus PLACED
+        incr roots_moved
+    }
+    set feed [[$gate findITerm CLK] getNet]
+    foreach pin [$feed getITerms] {
+        if {[$pin isOutputSignal]} { dict set gate_drivers [[$pin getInst] getName] $feed }
+    }
+}
+set drivers_moved 0
+dict for {name feed} $gate_drivers {
+    set driver [$block findInst $name]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set sinks [lmap pin [$feed getITerms] { if {[$pin isOutputSignal]} continue; set pin }]
+    lassign [pin_centre $sinks] x y
+    $driver setLocation $x $y
+    incr drivers_moved
+}
+puts "clock gates: [dict size $gate_sites] back on their placed sites, $roots_moved subtree roots beside them, $drivers_moved gate feeders centred"
 
 # Each SRAM on a leaf buffer of its own beside its clock pin
 # The buffer copies the nearest leaf of the register tree (the builder's
