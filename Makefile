@@ -23,13 +23,19 @@ LANE_RTL ?= $(shell $(PYTHON) scripts/design_files.py designs/infl_lane.json)
 TOP_RTL ?= $(shell $(PYTHON) scripts/design_files.py design.json)
 
 LANE_DENSITY ?= 0.62
-TOP_DENSITY ?= 0.60
+# The top's own logic has the half of the die below the lanes to itself. At
+# 45%, with the corridor under the lanes, its placed netlist routed without
+# overflow; a single pass at 35% overflowed a fifth more than at 45% (r12).
+TOP_DENSITY ?= 0.45
 
 # From the tree on, every stage repairs and reports at all three corners. The
 # lane keeps 10 ps of hold in hand for the top's flat timing.
 CORNERS := slow typical fast
 LANE_HOLD_MARGIN ?= 10
 TOP_HOLD_MARGIN ?= 5
+
+# Detailed routing of the top stops after this iteration (the lane runs until clean)
+TOP_DROUTE_ITERS ?= 6
 
 # Views streamed to GDS
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -239,10 +245,10 @@ $(TOP)/groute.odb: $(TOP)/groute.hash
 	@cat $(TOP)/reports/groute_layers.txt $(TOP)/reports/groute_summary.txt
 
 $(TOP)/route.hash: $(TOP)/groute.odb FORCE
-	@$(HASH) $@ $(TOP)/groute.odb $(LATE_STAGE) flow/droute.tcl
+	@$(HASH) $@ $(TOP)/groute.odb $(LATE_STAGE) flow/droute.tcl "=$(TOP_DROUTE_ITERS)"
 
 $(TOP)/route.odb: $(TOP)/route.hash
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(EARLY_ENV) \
+	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" DROUTE_END_ITER=$(TOP_DROUTE_ITERS) $(EARLY_ENV) \
 		$(OPENROAD) flow/droute.tcl > $(TOP)/droute.log 2>&1 || (tail -30 $(TOP)/droute.log; false)
 	@cat $(TOP)/reports/droute_summary.txt
 

@@ -48,7 +48,9 @@ foreach pin $lane_pins {
 }
 set lane_x [lsort -real $lane_x]
 set middle_x [expr {([lindex $lane_x 1] + [lindex $lane_x 2]) / 2}]
-set middle_y [expr {$lane_y - 3.2}]
+# The split and the tap stand just south of the 12 um corridor under the lanes,
+# which has no rows.
+set middle_y [expr {$lane_y - 13.2}]
 set trunk_points [list {6.0 6.0} [list [expr {$middle_x / 2}] 6.0] [list $middle_x 6.0] \
     [list $middle_x [expr {$middle_y / 2}]] [list $middle_x $middle_y]]
 set net $clock_net
@@ -229,3 +231,35 @@ create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
+
+# reg_clk's feed: a buffer every 100 um from its port to the builder's root
+# The port is on the west edge beside lane 0 and the registers sit some 260 um
+# east near the south edge, so the root hung on an unbuffered wire of about
+# 480 um. The resizer's clock-net repair buffered it (skew 51 -> 8 ps at slow)
+# but left the netlist in a state that the next repair could not read, so the
+# chain is laid here: south past the corridor beside the core's west edge,
+# then straight toward the root.
+set reg_net [$block findNet reg_clk]
+set reg_loads [$reg_net getITerms]
+set sum_x 0.0; set sum_y 0.0
+foreach load $reg_loads {
+    lassign [$load getAvgXY] found x y
+    set sum_x [expr {$sum_x + [ord::dbu_to_microns $x]}]
+    set sum_y [expr {$sum_y + [ord::dbu_to_microns $y]}]
+}
+set root_x [expr {$sum_x / [llength $reg_loads]}]
+set root_y [expr {$sum_y / [llength $reg_loads]}]
+foreach load $reg_loads { $load disconnect }
+set west_edge [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set x [expr {$west_edge + 1.0}]
+set y [expr {$middle_y - 2.0}]
+set net [clock_buffer clk_reg_feed_0 $x $y $reg_net]
+set steps [expr {int(ceil((abs($root_x - $x) + abs($root_y - $y)) / 100.0))}]
+for {set k 1} {$k < $steps} {incr k} {
+    set f [expr {double($k) / $steps}]
+    set net [clock_buffer clk_reg_feed_$k [expr {$x + $f * ($root_x - $x)}] [expr {$y + $f * ($root_y - $y)}] $net]
+}
+foreach load $reg_loads { $load connect $net }
+puts [format "reg_clk feed: %d buffers to the root at (%.1f, %.1f)" $steps $root_x $root_y]
+global_connect
+detailed_placement

@@ -12,7 +12,13 @@ set ::clock_tree_built 1
 load_design $out/groute.odb $sdc
 
 routing_layers $level
-detailed_route -output_drc $reports/droute_drc.rpt -drc_report_iter_step 5 -verbose 1
+# The top stops after a set number of iterations, so that a first route of it
+# lands in the time one run has; what it leaves is counted and reported.
+set iterations {}
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+    set iterations [list -droute_end_iter $::env(DROUTE_END_ITER)]
+}
+detailed_route -output_drc $reports/droute_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$iterations
 check_antennas -report_file $reports/droute_antennas.txt
 
 write_db $out/route.odb

@@ -67,10 +67,21 @@ for {set n 1} {$n < 4} {incr n} {
         [ord::microns_to_dbu [expr {$x0 + $channel}]] [ord::microns_to_dbu $north]]
 }
 
-# Input banks, one under each lane a little south of its pins
+# Corridor under the lane row: wires only
+# The lanes block M1 to M6, so every horizontal wire between lanes runs below
+# them: the table broadcast to all four, each lane's 390 nets to the top's
+# logic. With cells packed up to the lanes' edge, a single global-route pass
+# overflowed 136,038 times, most of it in the row along the lanes' pins (r10).
+# A 12 um strip under the row is kept free of cells.
+set corridor 12.0
+odb::dbBlockage_create $block [ord::microns_to_dbu $west] [ord::microns_to_dbu [expr {$lane_south - $corridor}]] \
+    [ord::microns_to_dbu $east] [ord::microns_to_dbu $lane_south]
+
+# Input banks, one under each lane, 25 um south of its pins
 # Each faces west, toward its own lane's middle and the lane before it, which
-# also reads it.
-set bank_gap 5.5
+# also reads it. The gap takes the corridor and room for the bank's pins: at
+# 5.5 um a vertical gcell there overflowed 102 times in a single pass.
+set bank_gap 25.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] ne "fakeram_256x128"} continue
@@ -88,7 +99,9 @@ foreach inst [$block getInsts] {
 # History SRAMs along the south edge toward the east, in two facing pairs
 # with the stitcher between the pairs; the output registers take the east edge
 # beyond them.
-set pair_gap 12.0
+# Each pair faces across 32 um: about 1,000 pins of a pair leave through it,
+# and 12 um held some 600 vertical tracks.
+set pair_gap 32.0
 set stitcher_gap 40.0
 set output_gap 20.0
 set history {}
@@ -111,8 +124,9 @@ source flow/pins_infl.tcl
 # Rows across the lane band
 # Of these rows only the channel pieces would be left once the lanes cut them, and
 # the channels hold nothing but power, so the rows go before the taps and no end
-# cap or filler can land between the lanes.
-set band_south [ord::microns_to_dbu $lane_south]
+# cap or filler can land between the lanes. The corridor's rows go too: taps
+# left in them sat inside its blockage, which the placement check rejects.
+set band_south [ord::microns_to_dbu [expr {$lane_south - $corridor}]]
 foreach row [$block getRows] {
     if {[[$row getBBox] yMax] > $band_south} {
         odb::dbRow_destroy $row
