@@ -59,7 +59,14 @@ if {!$buffered} {
     buffer_ports -inputs -outputs
 }
 repair_design
-repair_timing -setup -max_passes 100
+# At the top, setup is left to the tree: on the routed parasitics of the first
+# routable floorplan, repair ran for an hour on 1,011 failing endpoints without
+# finishing a pass, and again for 20 minutes when bounded to 300 iterations.
+# The worst path starts at a history SRAM clocked 200 ps after the register it
+# feeds, which only the tree can mend (r13).
+if {$level ne "infl"} {
+    repair_timing -setup -max_passes 100
+}
 repair_hold 5
 detailed_placement
 

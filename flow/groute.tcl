@@ -40,7 +40,14 @@ estimate_parasitics -global_routing
 stage_reports groute_before_repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -max_passes 200
+# At the top, setup is left to the tree: on the routed parasitics of the first
+# routable floorplan, repair ran for an hour on 1,011 failing endpoints without
+# finishing a pass, and again for 20 minutes when bounded to 300 iterations.
+# The worst path starts at a history SRAM clocked 200 ps after the register it
+# feeds, which only the tree can mend (r13).
+if {$level ne "infl"} {
+    repair_timing -setup -max_passes 200
+}
 repair_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt

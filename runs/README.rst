@@ -188,4 +188,35 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - about 1,400
      - 53.2%
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r11 (110.1 x 110.2 um core, flops dark) and ``infl_place.png`` the placed top of r09.
+   * - r12
+     - lane
+     - RTL 10cb2c9, flow 9b6821c
+     - detailed route, 0 violations (database lost, rerun in r13)
+     - +288.1 (extracted)
+     - 0
+     - -13.9 (fast)
+     - 0
+     - 0
+     - 53.2%
+   * - r12
+     - top
+     - RTL 10cb2c9, flow d73a616
+     - global route of the placed top (trial and committed floorplan)
+     - 0.0 (placed)
+     - 0
+     - -
+     - 0 after 12 extra iterations
+     - -
+     - 49.2%
+   * - r13
+     - lane
+     - RTL 10cb2c9, flow d73a616
+     - finished (fill, GDS), full signoff run, before the ECO stage
+     - +288.1 (extracted)
+     - 0
+     - -13.9 (fast, flow); sign-off slack check passed
+     - 0
+     - 0; sign-off DRC passed
+     - 53.2%
+
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r11 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the finished lane's GDS of r13, and ``infl_place.png`` the placed top of r12, with the corridor under the lanes.

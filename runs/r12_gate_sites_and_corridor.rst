@@ -38,7 +38,7 @@ A count of cell area in 10 um bins on the placed and the clocked databases showe
      - 77 / 63 / 55
      - 43 / 38 / 36
 
-Global routing had no overflow and took 3 minutes against 26. Detailed routing then fell from 8,078 violations after its first pass to 1,879, 103, 29, 2 and 0, in 1 hour 52 minutes on eight threads (r11: about 1,400 after 4 hours). That routed database was lost: ``flow/droute.tcl`` was edited while the run was reading it, the run failed after its last report and make deleted its output. Its extracted figures, read from the reports it left, were setup +288.1 ps at slow, hold -13.9 ps at fast (1,188 ps in total, for the ECO stage to repair), and skew 52 / 38 / 30 ps with clock-pin slew 24 / 17 / 13 ps. The same run was started again at 15:31 from the same database (see the next record for its result).
+Global routing had no overflow and took 3 minutes against 26. Detailed routing then ended its iterations with 11,286, 2,258, 1,585, 132, 32, 2, 2 and 0 violations (the router's DRT-0199 counts), in 1 hour 52 minutes on eight threads (r11: about 1,400 after 4 hours). That routed database was lost: ``flow/droute.tcl`` was edited while the run was reading it, the run failed after its last report and make deleted its output. Its extracted figures, read from the reports it left, were setup +288.1 ps at slow, hold -13.9 ps at fast (1,188 ps in total, for the ECO stage to repair), and skew 52 / 38 / 30 ps with clock-pin slew 24 / 17 / 13 ps. The same run was started again at 15:31 from the same database (see the next record for its result).
 
 Top: a corridor under the lane row
 ----------------------------------
