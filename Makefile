@@ -160,11 +160,11 @@ $(LANE)/final.odb: $(LANE)/finish.hash
 # The ECO rewrites the finished layout in place; its stamp follows the
 # finish's inputs, so it reruns when they or its own script change.
 $(LANE)/eco.hash: $(LANE)/final.odb FORCE
-	@$(HASH) $@ $(LANE)/finish.hash $(LATE_STAGE) flow/eco.tcl scripts/stream_gds.py "=$(LANE_HOLD_MARGIN)"
+	@$(HASH) $@ $(LANE)/finish.hash $(LATE_STAGE) flow/eco.tcl scripts/eco_run.sh scripts/stream_gds.py "=$(LANE_HOLD_MARGIN)"
 
 $(LANE)/eco.done: $(LANE)/eco.hash
 	LEVEL=infl_lane OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(NO_BLOCKS) \
-		$(OPENROAD) flow/eco.tcl > $(LANE)/eco.log 2>&1 || (tail -30 $(LANE)/eco.log; false)
+		scripts/eco_run.sh $(LANE)
 	$(STREAM) $(LANE)/final.def $(LANE)/final.gds --top infl_lane --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
 		--cells $(CELL_GDS) > $(LANE)/stream.log 2>&1 || (tail -30 $(LANE)/stream.log; false)
 	@cat $(LANE)/reports/eco_summary.txt
@@ -263,11 +263,11 @@ $(TOP)/final.odb: $(TOP)/finish.hash
 	@cat $(TOP)/reports/final_summary.txt
 
 $(TOP)/eco.hash: $(TOP)/final.odb FORCE
-	@$(HASH) $@ $(TOP)/finish.hash $(LATE_STAGE) flow/eco.tcl scripts/stream_gds.py "=$(TOP_HOLD_MARGIN)"
+	@$(HASH) $@ $(TOP)/finish.hash $(LATE_STAGE) flow/eco.tcl scripts/eco_run.sh scripts/stream_gds.py "=$(TOP_HOLD_MARGIN)"
 
 $(TOP)/eco.done: $(TOP)/eco.hash
 	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(BLOCK_ENV) \
-		$(OPENROAD) flow/eco.tcl > $(TOP)/eco.log 2>&1 || (tail -30 $(TOP)/eco.log; false)
+		scripts/eco_run.sh $(TOP)
 	$(STREAM) $(TOP)/final.def $(TOP)/final.gds --top infl --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/infl_lane.lef \
 		--cells $(CELL_GDS) --block $(LANE)/final.gds > $(TOP)/stream.log 2>&1 || (tail -30 $(TOP)/stream.log; false)
 	@cat $(TOP)/reports/eco_summary.txt

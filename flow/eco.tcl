@@ -45,20 +45,78 @@ routing_layers $level
 global_route -start_incremental
 
 # Port buffers
-# Sign-off wants a buffer at every switching port, and at the top the lanes'
-# scan pins hung straight on ports 300 um away, which repair cannot buffer
-# from a port. A layout that already has them is left as it is.
-set buffered 0
+# At the top the lanes' scan pins hung straight on ports 300 um away, which
+# repair cannot buffer from a port, so the top takes buffer_ports unless its
+# layout already has them. In the lane an output driven by a buffer, inverter
+# or delay cell, or by a flip-flop alone, and an input that feeds only those,
+# pass as they are. The rest (the token buffer's read data, the reset and the
+# first scan output, whose flop also feeds logic) get a buffer each beside the
+# pin.
+set cells_before {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-        set buffered 1
-        break
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+if {$level eq "infl"} {
+    set buffered 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+            set buffered 1
+            break
+        }
+    }
+    if {!$buffered} {
+        buffer_ports -inputs -outputs
+    }
+} else {
+    set port_buffers 0
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$port getName] in {clk scan_en test_mode}} continue
+        set logic 0
+        set iterms [$net getITerms]
+        foreach iterm $iterms {
+            set master [[$iterm getInst] getMaster]
+            if {[$port getIoType] eq "OUTPUT"} {
+                if {![$iterm isOutputSignal]} continue
+                set ok [expr {[regexp {^(BUF|INV|HB)} [$master getName]] || ([regexp {^(DFF|SDF)} [$master getName]] && [llength $iterms] == 1)}]
+            } else {
+                set ok [regexp {^(DFF|SDF|BUF|INV|HB)} [$master getName]]
+            }
+            if {!$ok} { set logic 1 }
+        }
+        if {!$logic} continue
+        lassign [$port getFirstPinLocation] found x y
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer_$port_buffers \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr port_buffers
+    }
+    puts "eco: $port_buffers port buffers"
+}
+
+# Dist table's clock buffer off the core's top row
+# It sat in the top row beside the SRAM's halo, where the rails reach no M5
+# strap for 3.6 um, and the drop there was 0.42% of VSS against 0.4% (r13). It
+# moves onto the strap 3.5 um west, one row down.
+set sram_buffer [$block findInst clkbuf_sram_u_dist_table.u_macro]
+if {$sram_buffer ne "NULL"} {
+    lassign [$sram_buffer getLocation] x y
+    set site [[lindex [$block getRows] 0] getSite]
+    $sram_buffer setLocation [expr {$x - [ord::microns_to_dbu 3.5]}] [expr {$y - [$site getHeight]}]
+}
+
+# Repair on placement estimates, since the new nets have no parasitics
+# Sign-off found three slews of 0.33 ns against Liberty's 0.32 on extracted
+# wires, so repair keeps a margin on slew.
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 10
+
+# Hold on the extracted wires again, since placement estimates on the routed
+# lane asked for 295 hold buffers where its extracted parasitics asked for 16
+if {[file exists $out/final.spef]} {
+    foreach corner $corners {
+        read_spef -corner $corner $out/final.spef
     }
 }
-if {!$buffered} {
-    buffer_ports -inputs -outputs
-}
-repair_design
 # At the top, setup is left to the tree: on the routed parasitics of the first
 # routable floorplan, repair ran for an hour on 1,011 failing endpoints without
 # finishing a pass, and again for 20 minutes when bounded to 300 iterations.
@@ -68,7 +126,29 @@ if {$level ne "infl"} {
     repair_timing -setup -max_passes 100
 }
 repair_hold 5
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+# New cells keep a site clear on each side, so that the routed cells around
+# them keep their pin access
+set new_cells [lmap inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} continue
+    $inst getName
+}]
+set_placement_padding -instances $new_cells -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $new_cells -left 0 -right 0
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # Wires off every net whose pins changed or moved
 set touched 0
@@ -80,8 +160,31 @@ dict for {name members} [net_pins] {
     }
     incr touched
 }
+# Pins without access
+# On a routed layout the router can stop on a pin that it finds no access
+# point for (DRT-1231), on a net that the ECO did not touch, and by then it has
+# taken every wire off. scripts/eco_run.sh then starts the stage again with
+# those cells listed in eco_access.txt, and their nets are rerouted too.
+if {[file exists $out/eco_access.txt]} {
+    foreach name [split [string trim [read [set handle [open $out/eco_access.txt]]][close $handle]] "\n"] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "eco: no cell $name" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr touched
+            }
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
 puts "eco: $touched nets to reroute"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# The reroute may leave overflow where new cells crowd pins, which the
+# detailed router can still clear, so it does not stop here.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 if {$touched} {
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1

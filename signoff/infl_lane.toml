@@ -49,6 +49,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the scan ports with outputs tied low; the flow swaps in scan flops and stitches four chains after global placement"
 
+# Yosys turns the distance-base function into a 32-entry ROM, folds the
+# address register e_value into its read port and puts 15 unnamed flops behind
+# it, one cycle ahead of pend_distance's adder
+[[retimed]]
+registers = ["u_decode.e_value"]
+reason = "memory_dff merges the distance-base ROM's address register (u_decode.e_value) into its read port and memory_map places 15 data flip-flops after the ROM, which feed only u_decode.pend_distance"
+
 [power]
 workload = "test=peak"
 from_ns = "peak_start_ns"

@@ -1638,6 +1638,17 @@ module infl_tb;
         source_random = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) | 32'h1;
         sink_random = 32'h85EB_CA6B ^ (seed * 32'h0001_0003) | 32'h1;
         test_random = 32'hC2B2_AE35 ^ (seed * 32'h0100_0001) | 32'h1;
+
+        // The design's assertions wait for the reset to reach them. Its
+        // synchronizers have no reset, so from a random or all-ones start they
+        // hold the core out of reset for two edges, and the lanes' for three.
+        $assertoff;
+        fork
+            begin
+                repeat (4) @(posedge clk);
+                $asserton;
+            end
+        join_none
         run_clocks();
 
         // Comma-separated list of tests

@@ -748,6 +748,45 @@ def window_spread(tries=400):
     raise RuntimeError("no case found")
 
 
+# The lane is signed off through lane 0, so one job links there at an entry that
+# only a window deeper than 98 holds: a wrong token pointer or slot in a deep entry
+# then commits the wrong tokens. Needed at depth 128, the depth of the RTL.
+DEEP_LANE = 0
+DEEP_ENTRY = 98
+
+
+def deep_link(tries=400):
+    build = aligned_builder(1200, 0.07)
+    for seed in range(tries):
+        start_bit = seed % 8
+        data = build(seed, start_bit)
+        job = SpeculativeJob(data, start_bit, True, True)
+        if (DEEP_LANE, DEEP_ENTRY) not in entry_links(job, job.run(128, finish=False)[2]):
+            continue
+        job, reports = every_report(data, start_bit, depths=[128])
+        if all((DEEP_LANE, DEEP_ENTRY) in entry_links(job, report) for report in reports):
+            return data, start_bit
+    raise RuntimeError("no case found")
+
+
+# Chunk 6's overrun on lane 2 reaches chunk 7 just as lane 3 starts it, so its
+# queries queue up while the first ones, already sent, wait past the last entry of
+# the new window until it holds entry 0, where they link. The model has
+# no cycle timing, so this seed of job 18's builder was picked by running the RTL
+# (at depth 128 the window holds 1 entry at the link); the model checks the link.
+QUEUED_SEED = 51
+QUEUED_LINK = (3, 0)
+
+
+def queued_link():
+    start_bit = QUEUED_SEED % 8
+    data = aligned_builder(1200, 0.07)(QUEUED_SEED, start_bit)
+    job, reports = every_report(data, start_bit, depths=[128])
+    if not all(QUEUED_LINK in entry_links(job, report) for report in reports):
+        raise RuntimeError("no link at lane %d entry %d" % QUEUED_LINK)
+    return data, start_bit
+
+
 # Every symbol here, extra bits included, is a multiple of 3 bits long, so a decode
 # stays on the residue of its start modulo 3. The true path runs on the residue of
 # bit 2048 and the guess of chunk 1 on that of bit 1024, so the two never meet, and
@@ -856,6 +895,14 @@ def design_review(suite):
     data, start_bit = restart_at_chunk_end()
     suite.add(data, start_bit=start_bit, header=True, new_stream=True,
               note="chunk 0's overrun crosses chunk 1's end at a symbol start, so chunk 1 restarts at its end")
+
+    data, start_bit = deep_link()
+    suite.add(data, start_bit=start_bit, header=True, new_stream=True,
+              note="lane %d links at window entry %d at depth 128" % (DEEP_LANE, DEEP_ENTRY))
+
+    data, start_bit = queued_link()
+    suite.add(data, start_bit=start_bit, header=True, new_stream=True,
+              note="chunk 6's overrun waits for lane %d's new window and links at its entry %d" % QUEUED_LINK)
 
 
 # Peak power
