@@ -45,6 +45,11 @@ SRAM_LEFS := $(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_128x64 faker
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 STREAM := $(LAYOUT_PYTHON) scripts/stream_gds.py
 
+# The lane layout that its views and the top's finish are taken from: the ECO
+# stage, or the finish stage (LANE_DONE=$(LANE)/final.odb) while the ECO is
+# open, as in r15
+LANE_DONE ?= $(LANE)/eco.done
+
 LANE_LIBS := $(LANE)/infl_lane_slow.lib $(LANE)/infl_lane_typical.lib $(LANE)/infl_lane_fast.lib
 LANE_VIEWS := $(LANE)/infl_lane.lef $(LANE_LIBS)
 BLOCK_ENV := BLOCK_LEFS="$(LANE)/infl_lane.lef" BLOCK_LIBS="$(LANE_LIBS)"
@@ -170,7 +175,7 @@ $(LANE)/eco.done: $(LANE)/eco.hash
 	@cat $(LANE)/reports/eco_summary.txt
 	cp $(LANE)/eco.hash $@
 
-$(LANE)/abstract.hash: $(LANE)/eco.done FORCE
+$(LANE)/abstract.hash: $(LANE_DONE) FORCE
 	@$(HASH) $@ $(LANE)/final.odb $(COMMON) flow/abstract.tcl scripts/lef_pin_windows.py constraints/infl_lane.func.sdc
 
 $(LANE_VIEWS) &: $(LANE)/abstract.hash
@@ -252,7 +257,7 @@ $(TOP)/route.odb: $(TOP)/route.hash
 		$(OPENROAD) flow/droute.tcl > $(TOP)/droute.log 2>&1 || (tail -30 $(TOP)/droute.log; false)
 	@cat $(TOP)/reports/droute_summary.txt
 
-$(TOP)/finish.hash: $(TOP)/route.odb $(LANE)/eco.done $(LANE_VIEWS) FORCE
+$(TOP)/finish.hash: $(TOP)/route.odb $(LANE_DONE) $(LANE_VIEWS) FORCE
 	@$(HASH) $@ $(TOP)/route.odb $(LANE)/final.gds $(LANE_VIEWS) $(LATE_STAGE) flow/finish.tcl scripts/stream_gds.py
 
 $(TOP)/final.odb: $(TOP)/finish.hash

@@ -2,6 +2,9 @@
 include = ["signoff/infl.limits.toml", "signoff/infl_bumps.toml"]
 design = "design.json"
 
+# The top's layout holds four lanes and 45,000 cells of its own, so every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/infl/synth.v"
 odb = "build/infl/final.odb"
