@@ -218,5 +218,25 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 0; sign-off DRC passed
      - 53.2%
+   * - r14
+     - lane
+     - RTL 10cb2c9, flow 77d87ef
+     - ECO stage, stopped (route converging slowly after a restart); second full signoff run on the finished layout
+     - +288.1 (extracted, as r13)
+     - 0
+     - sign-off slack check passed
+     - -
+     - 607 in the ECO's route when stopped; sign-off DRC of the finished layout: see r14
+     - 53.2%
+   * - r15
+     - top
+     - RTL 10cb2c9, flow 82f447c
+     - detailed route (six iterations), finish, GDS, first full signoff run
+     - +66.6 (extracted)
+     - 0
+     - -40.0 (fast), -61.7 (slow), with the finished lane's views
+     - 0 (global route of r13)
+     - 39 (Rect Only on the trunk's M5)
+     - 49.6%
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r11 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the finished lane's GDS of r13, and ``infl_place.png`` the placed top of r12, with the corridor under the lanes.
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r11 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the finished lane's GDS of r13, ``infl_place.png`` the placed top of r12, with the corridor under the lanes, and ``infl_route.png`` the finished top's GDS of r15.

@@ -48,6 +48,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the scan ports with outputs tied low; the flow swaps in scan flops, stitches chains 16 to 20 and takes each lane's chains to its four ports"
 
+# Register port bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register port takes byte addresses of 32-bit registers and ignores bits 1:0, and no writable field reaches above bit 14 (JOB_LENGTH is 15 bits), so write data bits 31:15 are ignored as the interface specification's register map says"
+
+# Yosys turns the code-length order into a 19-entry ROM, folds its address
+# register cl_index into the read port and puts 5 unnamed flops behind it
+[[retimed]]
+registers = ["u_header.cl_index"]
+reason = "memory_dff merges the code-length order ROM's address register (u_header.cl_index) into its read port and memory_map places 5 data flip-flops after the ROM, which select the u_header.cl_len entry written next"
+
 # Resets, asynchronous at the pins
 [[crossing]]
 scheme = "reset"
@@ -56,10 +68,10 @@ modes = ["func"]
 reason = "each reset pin enters two-stage synchronizers only: rst_n in the clk and reg_clk domains, reg_rst_n in both as well"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan input, so the reset reaches them through the scan mux"
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core's reset, synchronized in clk, enters reg_clk only through the two-stage synchronizer u_regs.u_core_reset_to_reg"
 
 # Register port handshake between reg_clk and clk
 [[crossing]]

@@ -2,7 +2,7 @@
 
 Llobregat-INFL is a four-lane speculative Deflate decoder for a storage offload controller, built in ASAP7 with a core clock of 800 MHz. A job of up to 16 KiB of compressed data is written into four input banks, a header unit builds the decode tables and copies them into four lanes, and each lane decodes 128-byte chunks from a guessed start. A resolver links each chunk to the one before it, restarts a chunk whose guess was wrong and commits tokens in order, and a stitcher expands them into bytes with a 32 KiB history. The lane (`infl_lane`) is hardened once and placed four times at the top (`infl`).
 
-![Top level after placement](runs/infl_place.png)
+![Top level, finished GDS](runs/infl_route.png)
 
 ![Lane, finished GDS](runs/infl_lane_route.png)
 
