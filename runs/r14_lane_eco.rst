@@ -16,3 +16,46 @@ Each attempt taught something that is now in ``flow/eco.tcl`` (commit 77d87ef):
 The dist-table SRAM's clock buffer, where sign-off found the worst VSS drop, sat in the core's top row 3.6 um from the nearest M5 strap, since the strap beside it stops at the SRAM's halo. The stage moves it 3.5 um west and one row down, onto the strap.
 
 The lane's views (``infl_lane.lef`` and one Liberty view per corner, each in a session of its own) were written from the finish stage for this run, with ``make top-finish LANE_DONE=build/infl_lane/final.odb``. ``LANE_DONE`` names the lane stage that the views and the top's finish follow, and its default is the ECO stage.
+
+Misses of r13 traced
+--------------------
+
+- gatesim: no lane register was involved. From all-ones, the core's two-stage reset synchronizer (which has no reset) holds ones for two edges, and the stitcher's latency assertion (``token took more than 8 cycles``) fired before the reset reached it. The RTL run fails the same way when started at ones. The bench now turns assertions off for the first four edges (the lanes' reset has one more stage), which is when the interface allows the outputs to settle after reset.
+- rtl: the 15 unnamed flops hold the distance-base function of ``u_decode.e_value``. Yosys made the function a 32-entry ROM (``proc_rom``), folded the ``e_value`` register into its read port (``memory_dff``) and put 15 data flops behind it (``memory_map``). ``e_value`` is listed as retimed in the lane's configuration. A synthesis change (``synth -nordff``) would keep the names, at the price of the lane's whole back end, and was not made. The top's run (r15) shows the same for ``u_header.cl_index`` and the code-length order.
+- mutants: two dr jobs from ``gen_cases.py`` link at sync window entry 98 and through a full overrun queue at a newly opened window, and catch mutants 27 and 3. Mutants 7, 20 and 25 survive. Entry 64's gate stuck off only moves a link by one entry or restarts a chunk where it stopped, so only the restart count shows it, which the bench checks as at least one because it depends on the sync depth. The other two leave the output unchanged (relative token pointers, and a restarted chunk that decodes the same symbols). Each was argued from the RTL, not proved.
+
+Second sign-off run
+-------------------
+
+``signoff run signoff/infl_lane.toml -j 4 --record`` on commit 82f447c with the pending rows of a48bf2d (the finished layout of r13)::
+
+    SIGNOFF OPEN infl_lane (not signed off): 26 passed; open: ir, electrical
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 16 of 17656 compare points rest on 20000 random cycles (u_decode.pend_distance[0], ...)
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed      all: 90 % (at least 85), 27 of 30 caught
+    OPEN  electrical   10 of 13 items passed    3 slews over 0.32 ns, 66 unbuffered ports
+    OPEN  ir           1 of 2 items passed      drop/VSS 0.42114 % (at most 0.4)
+
+Sign-off's own slack on the lane is +68.2 ps setup and +7.7 ps hold, power 18.4 mW. A first run of the same configuration earlier in the session failed rtl, gatesim and mutants only because their pending rows were still in place with nothing under them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane sign-off
+     - r13
+     - r14
+   * - Verdict
+     - FAIL (5 checks)
+     - OPEN (ir, electrical)
+   * - Mutants caught (all)
+     - 25 of 30
+     - 27 of 30
+   * - Gate-level runs passed
+     - 0 of 24
+     - 24 of 24
+   * - Registers not proved
+     - 16 differing
+     - 16 on random runs, none differing
+
+Not done: the ECO stage, so the slews, port buffers and VSS drop of r13 stand. The ECO's two changes aimed at them (66 port buffers, the clock buffer moved onto a strap) have not been judged by sign-off.

@@ -1,7 +1,7 @@
-Top routed, finished and signed off for the first time
-=====================================================
+Top routed, finished and through its first sign-off run
+=======================================================
 
-The top (RTL 10cb2c9) went from the global route of r13 through detailed routing, finish and the ECO stage to its first full ``signoff run``. The scripts are those of this record's commit.
+The top (RTL 10cb2c9) went from the global route of r13 through detailed routing and finish to its first full ``signoff run``. Its ECO stage was not run. The scripts are those of commit 82f447c.
 
 Detailed route
 --------------
@@ -32,6 +32,59 @@ The extracted figures (``build/infl/reports/droute_summary.txt``, ``droute_clock
     reg_clk  slow        68 pins, insertion  121.8 to  125.0 ps, skew   3.2 ps
 
 At global route the same tree read 575 to 795 ps and 220 ps of skew at slow, and setup -177.7 ps. The estimate from the global route's wires was pessimistic by a factor of about 1.6 on the clock (reg_clk's feed read 709 ps there and 122 ps extracted), so the decision to leave setup repair to the tree (r13) did not cost the top its setup. The lane figures in the clock lines are the early views' (from the lane's tree).
+
+Finish
+------
+
+The lane's ECO stage did not finish (r14), so the lane's views were written from its finish stage and the top was finished against them (``make top-finish LANE_DONE=build/infl_lane/final.odb``). With the routed lane's views in place of the early ones, hold at the top read worse (``final_summary.txt``)::
+
+    setup_wns_slow_ps 66.6    hold_wns_slow_ps -61.7   hold_tns_slow_ps -2992.9
+    hold_wns_fast_ps -40.0    hold_tns_fast_ps -4494.1
+    clk      slow      8788 pins, insertion  325.8 to  478.7 ps, skew 153.0 ps, clock-pin slew  36.5 ps
+    clk      typical   8788 pins, insertion  237.3 to  351.1 ps, skew 113.8 ps, clock-pin slew  26.9 ps
+    clk      fast      8788 pins, insertion  188.1 to  279.3 ps, skew  91.2 ps, clock-pin slew  22.6 ps
+
+The GDS is 294 MB, and ``infl_route.png`` is drawn from it. The top's ECO stage, which repairs hold, slew and port buffers, was not run.
+
+Sign-off
+--------
+
+``signoff run signoff/infl.toml -j 8 --record`` on commit 82f447c (``patience = 3``). Passed among others: lock, size, design, equiv, bench (16 of 16), coverage (12 of 12), gatesim (24 of 24), mutants, grid, power, ir (2 of 2, at the bumps), placement, parasitics, corners. The misses::
+
+    FAIL  slack        29 of 36 items passed
+            fail setup/func/SS: -0.13288 ns, u_stitcher.head_lane_select[15]$_DFF_P_/QN to u_stitcher.gather_valid$_SDFF_PN0_/D; 523 of 20765 endpoints miss
+            fail hold/func/SS: -0.098348 ns, u_lane2/res_end_pos[0] to u_resolver.end_pos[36]$_DFF_P_/D; 245 of 20759 endpoints miss
+            fail hold/func/FF: -0.084767 ns, u_lane2/res_win_rep_tag[0] to u_resolver.win_rep_tag[4]$_DFF_P_/D; 400 of 20759 endpoints miss
+    FAIL  electrical   6 of 13 items passed
+            fail slew/func/SS: 192 pins over; worst tbl_data[120]$_SDFF_PP0_/D 1.158 ns (at most 0.32)
+            fail port_buffers: 20 ports meet logic with no buffer or pad between: reg_req, reg_we, scan_in[12], ...
+    FAIL  drc          3 of 10 items passed
+            fail rule/M4.W.3: 11 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+            fail rule/M5.AUX.3: 20 of 'M5 may not bend'
+            fail rule/M6.S.1: 24 of 'Min. vertical spacing between M6 : 32nm' at (458.31, 208.99) ...
+            note: the deck ran on 330 of the die's 1650 windows
+    FAIL  macros       14 of 15 items passed
+            fail lef/infl_lane: 12 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+    FAIL  crossings    3 of 6 items passed
+            fail unlisted/func: core_rst_n (clk) to u_regs.u_core_reset_to_reg.stage1 (reg_clk)
+            fail reset/rst_n: stage 1 of 2 (u_regs.u_reg_reset_sync.stage1) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[20], u_regs.reg_side_rst_n
+            fail other/rst_n: matches no crossing that an earlier entry has not taken
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 57 of 8999 registers' next states differ from the RTL: u_header.cl_len[0], ...
+            note: 5 registers of the final netlist have no partner: _79485_, ...
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 19 unread inputs: reg_addr[0], reg_addr[1], reg_wdata[15], ...
+
+What they come from, and what follows:
+
+- slack, electrical: the ECO stage, which repairs hold, slew and port buffers, has not run. The hold misses are the lanes' outputs into the resolver, which the early views had shown 40 ps better. The 1.16 ns slews are the header's table data, which fans out to the four lanes.
+- drc: the trunk's non-default rule doubles the wire width, and the kit forbids widths that are an even multiple of the minimum and bends in such wires. The trunk needs a rule of spacing only, or of three times the width. The 24 M6 spacing markers beside lane 3 are not traced. The deck ran on a fifth of the die, so these counts are a sample.
+- macros: the top was placed, clocked and routed with the early LEF of the lane, and finished with the final one, whose implant obstructions differ.
+- crossings: the reg_clk scan chain ends on the first stage of the register port's reset synchronizer, which the stitching must avoid. The two other items were configuration: the core reset's crossing into reg_clk is now listed, and the shift-mode entry, which sign-off does not search, is removed.
+- rtl: the same ROM folding as in the lane (r14), for the code-length order in the header; ``u_header.cl_index`` is now listed as retimed.
+- structure: the register port's ``reg_addr[1:0]`` and ``reg_wdata[31:15]`` are unread, as the register map says; they are now listed under ``[[allow]]``, and a rerun of structure alone passed (7 of 7).
+
+Each remaining miss is a row in ``signoff/pending``. The configuration changes for crossings and rtl were made after the run and were not rerun in full in the session.
 
 Clock tree, what the global route showed
 ----------------------------------------

@@ -6,43 +6,44 @@ Llobregat-INFL is a four-lane speculative Deflate decoder for a storage offload 
 
 ![Lane, finished GDS](runs/infl_lane_route.png)
 
-The design is **not signed off**. The RTL is frozen at commit 10cb2c9. The lane has been routed clean, finished to GDS and taken through a full `signoff run` (SIGNOFF FAIL: mutants, gatesim, rtl, ir and electrical miss, each listed in `signoff/pending`; run r13, flow d73a616). The top routes globally without overflow on its new floorplan (r12) but has no detailed route, GDS or sign-off run yet. Figures below name their run and commit; records are in `runs/`.
+The design is **not signed off**. The RTL is frozen at commit 10cb2c9. The lane is routed clean and finished to GDS, and its second full `signoff run` (r14) is SIGNOFF OPEN: 26 checks pass, and ir and electrical miss, each a row in `signoff/pending`. The top is routed (six iterations of detailed route, 39 violations left), finished to GDS and taken through its first full `signoff run` (r15), which fails; each miss of that run is now a row in `signoff/pending` with its figure, except those mended in the configuration after it (see Open). Neither level has been through the ECO stage. Figures below name their run and commit; records are in `runs/`.
 
 ## Targets and results
 
-Timing before the clock tree uses ideal clocks.
+Timing before the clock tree uses ideal clocks. Top figures rest on the lane's finish-stage views.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 1.25 ns, no negative slack | lane +288.1 ps extracted, sign-off slack check passed; top +0.1 ps after its tree, -177.4 ps at global route before repair | lane: r13, d73a616; top: r13, d73a616 |
-| Hold, fast corner | no negative slack | lane -13.9 ps in the flow's own figure with its 10 ps margin (ECO not run), sign-off slack check passed; top -0.1 ps after its tree | as above |
-| Sustained throughput | at least 3.2 bytes per cycle | 3.57 | bench `+test=sustained`, d34d6cc |
-| Peak-power run | under 50,000 cycles | 34,405 cycles | bench `+test=peak`, 6574108 |
-| Lane size, sync depth 64 to 128 | nearest 22,000 cells | 19,036 logic cells at depth 128 | r01, d8615f1 |
+| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +68.2 ps; top: sign-off setup -132.9 ps (523 endpoints, stitcher), flow's extracted figure +66.6 ps | lane r14, 82f447c; top r15, 82f447c |
+| Hold, every corner | no negative slack | lane: sign-off hold slack +7.7 ps; top: -98.3 ps slow, -84.8 ps fast (lane outputs into the resolver) | as above |
+| Sustained throughput | at least 3.2 bytes per cycle | 3.57 | bench `+test=sustained`, r14 |
+| Peak-power run | under 50,000 cycles | 34,583 cycles | bench `+test=peak`, r14 |
+| Lane size, sync depth 64 to 128 | nearest 22,000 cells | 19,036 logic cells at depth 128 (20,276 cells by sign-off's count) | r01, d8615f1; r14 |
 | Top's own logic | at most 48,000 logic cells (1.5 x 32,000) | 43,106 | r04, 11f18a5 |
 | Lane utilization, near-square | 54% routed | 53.2% routed, core 110.11 x 110.16 um | r13, d73a616 |
 | Channels between lanes | at most 12 um, power only | 10.01 um, no instance in them | r06, check-outline on the placed top |
 | SLVT share | at most 25% of cells | 0.31% over the hierarchy, placed | check-slvt on r02's databases |
 | Scan chains flush in shift mode | all 21 | 21 of 21, placed netlists | check-scan-flush, r02's databases |
-| Coverage, lines and branches | 90% | 100% at both levels, with reasoned exclusions | signoff `--only coverage`, f48d2e1 |
-| Clock insertion, skew (flat) | 600 ps, 100 ps | lane alone 169 to 221 ps, skew 52 ps at slow (extracted); top tree 612 to 764 ps at slow, skew 152 ps slow, 115 ps typical (placement parasitics) | lane r13, top r13; d73a616 |
-| Clock-pin slew, typical | 60 ps | lane 16.5 ps extracted (23.9 ps at slow); top 116.8 ps after its tree (one gate's feed) | r13 |
-| Static IR drop at 1.25 x peak power | 3% per rail | lane alone: sign-off's VSS drop 0.421% against its 0.4% block limit; top not run | r13 |
-| DRC, LVS | clean | lane: sign-off drc 3 of 3 and lvs 7 of 7 passed; top no GDS yet | r13 |
+| Coverage, lines and branches | 90% | 100% at both levels, with reasoned exclusions | r14 (lane), r15 (top) |
+| Mutants | 85% (lane), as locked (top) | lane 27 of 30 (90%); top passed | r14, r15 |
+| Clock insertion, skew (flat) | 600 ps, 100 ps | top with the lanes' views: 325.8 to 478.7 ps, skew 153.0 ps slow, 113.8 ps typical, 91.2 ps fast (extracted, flow's figure) | r15 |
+| Clock-pin slew, typical | 60 ps | lane 16.5 ps; top 26.9 ps (extracted) | r13, r15 |
+| Static IR drop at 1.25 x peak power | 3% per rail | lane alone 0.421% VSS against its 0.4% share; top's sign-off ir check passed | r14, r15 |
+| DRC, LVS | clean | lane: drc 3 of 3, lvs 7 of 7 passed; top: drc 3 of 10 (66 markers on the clock trunk's double-width wires and at one M6 spot) | r14, r15 |
 
 ## Closed and open
 
-Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9; the testbench, whose twelve runs pass (sustained 3.57 bytes per cycle); mutants at the top (19 of 20 caught; the lane's full run of r13 drew a new set and caught 25 of 30, see Open); coverage at 100% of lines and branches at both levels, now in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order (1,551 delay cells against 4,314 in the first pass, r08); the top's trunk, balanced branches and tap (r09); the lane's clock gates kept on their placed sites, which let its detailed route converge (r12); the lane routed with no violations, finished to GDS, with sign-off's DRC, LVS, timing, power and bench checks passing (r13); the top's corridor floorplan, which routes globally without overflow (r12); CI.
+Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9; the testbench, whose twelve runs pass (sustained 3.57 bytes per cycle); mutants at both levels (lane 27 of 30, r14); gate-level runs of both levels (24 of 24 each); equivalence of the lane's netlist to its RTL, with the distance-base ROM's address register listed as retimed (r14); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order (r08); the top's trunk, balanced branches and tap (r09); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations and finished to GDS, and signed off with only ir and electrical open (r14); the top's corridor floorplan (r12); the top routed, finished to GDS and through a full sign-off run (r15); CI.
 
 Open:
 
-- The lane's sign-off run (r13) fails five checks, each a row in `signoff/pending`: 3 slews and 66 unbuffered ports (the ECO stage, which repairs both, did not run on this layout); 0.421% VSS drop against 0.4% beside the dist-table SRAM's clock buffer; 16 registers whose next state differs from the RTL through 15 recoded registers of the decoder's pending distance, and all 24 gate-level runs failing when registers start at ones (not traced yet); 25 of 30 mutants caught against 85%.
-- The top: global route without overflow on the corridor floorplan (r12), but no detailed route, GDS or sign-off run. Its setup repair at global route did not finish (1,011 failing endpoints behind a tree whose history SRAMs are clocked 200 ps after their registers) and is now left to the tree. Its detailed route stops after six iterations (`TOP_DROUTE_ITERS`).
-- Clock insertion at the top (612 to 764 ps at slow) and skew (152 ps at slow, 115 ps at typical) miss 600 and 100 ps, and one clock gate's feed has 82 ps of slew (r13).
-- Own final-layout checks (`make check-final`) have no top layout to run on.
+- The ECO stage of both levels. At the lane it buffers the 66 ports that sign-off names, repairs slew with a margin and moves the dist-table SRAM's clock buffer onto a strap, but its detailed route stopped on a pin without access (DRT-1231) and, restarted, converged too slowly for the session (607 violations after two passes, r14). The lane's three slews over 0.32 ns, 66 unbuffered ports and 0.421% VSS drop stand in `signoff/pending` until it runs. The top was therefore finished against the lane's finish stage (`LANE_DONE`).
+- The top's sign-off run (r15) fails slack (setup -132.9 ps, hold -98.3 ps), electrical (192 slews up to 1.16 ns on the header's table data, 20 unbuffered ports), drc (66 markers: the trunk's double-width wires break the kit's width and bend rules on M4 to M7, and 24 M6 spacing markers near lane 3), macros (the lane's final LEF differs from the early one that the top was built with in its implant obstructions), crossings (the reg_clk scan chain ends on the first stage of the register-port reset synchronizer; two configuration entries mended after the run) and rtl (the code-length order ROM, listed as retimed after the run). Hold, slew and port buffers are the top ECO's work; the chain end, the trunk's wire rule and the LEF are the next pass of the top.
+- Top clock skew 153 ps at slow against 100 ps. The long-leaf split also splits the trunk's lane branches, one region near the stitcher is 60 to 120 ps late, and a clock gate hangs 85 um from its feed (r15).
+- Own final-layout checks (`make check-final`) were not run on these layouts in this session.
 - The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 19,036 logic cells against 22,000 at the largest allowed sync depth.
 - Icarus 13 cannot read the stitcher's variable indices into packed arrays, so the four-state X check runs on the synthesized netlists rather than the RTL.
-- The twelve bench runs take about 66 s together on a loaded machine, over the 40 s that sign-off asks for (a note, not a failure).
+- The bench's runs take about 67 s together on a loaded machine, over the 40 s that sign-off asks for (a note, not a failure).
 
 ## Layout of the repository
 
