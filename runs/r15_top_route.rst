@@ -49,7 +49,7 @@ The GDS is 294 MB, and ``infl_route.png`` is drawn from it. The top's ECO stage,
 Sign-off
 --------
 
-``signoff run signoff/infl.toml -j 8 --record`` on commit 82f447c (``patience = 3``). Passed among others: lock, size, design, equiv, bench (16 of 16), coverage (12 of 12), gatesim (24 of 24), mutants, grid, power, ir (2 of 2, at the bumps), placement, parasitics, corners. The misses::
+``signoff run signoff/infl.toml -j 8 --record`` on commit 82f447c (``patience = 3``). Passed among others: lock, size, design, equiv, bench (16 of 16), coverage (12 of 12), gatesim (24 of 24), mutants, grid, power, ir (2 of 2, at the bumps), placement, parasitics, corners, exceptions, sdc, constrained and lvs (7 of 7). The misses::
 
     FAIL  slack        29 of 36 items passed
             fail setup/func/SS: -0.13288 ns, u_stitcher.head_lane_select[15]$_DFF_P_/QN to u_stitcher.gather_valid$_SDFF_PN0_/D; 523 of 20765 endpoints miss
@@ -72,6 +72,9 @@ Sign-off
     FAIL  rtl          5 of 6 items passed
             fail registers: 57 of 8999 registers' next states differ from the RTL: u_header.cl_len[0], ...
             note: 5 registers of the final netlist have no partner: _79485_, ...
+    FAIL  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk: 0.091223 ns (at most 0.0625), u_stitcher.final_keep[4]$_DFFE_PP_/CLK at 0.667, mean 0.5758; 35 of 437 port registers over
+            fail slew/func/TT: 77.284 ps (at most 60), lane_bank_data[304]$_DFF_P_/CLK; 7 of 8844 pins over
     FAIL  structure    5 of 6 items passed
             fail unread_input: 19 unread inputs: reg_addr[0], reg_addr[1], reg_wdata[15], ...
 
@@ -81,10 +84,11 @@ What they come from, and what follows:
 - drc: the trunk's non-default rule doubles the wire width, and the kit forbids widths that are an even multiple of the minimum and bends in such wires. The trunk needs a rule of spacing only, or of three times the width. The 24 M6 spacing markers beside lane 3 are not traced. The deck ran on a fifth of the die, so these counts are a sample.
 - macros: the top was placed, clocked and routed with the early LEF of the lane, and finished with the final one, whose implant obstructions differ.
 - crossings: the reg_clk scan chain ends on the first stage of the register port's reset synchronizer, which the stitching must avoid. The two other items were configuration: the core reset's crossing into reg_clk is now listed, and the shift-mode entry, which sign-off does not search, is removed.
-- rtl: the same ROM folding as in the lane (r14), for the code-length order in the header; ``u_header.cl_index`` is now listed as retimed.
+- rtl: the same ROM folding as in the lane (r14), for the code-length order in the header. Listing ``u_header.cl_index`` as retimed was tried in a run of rtl alone, which gave ERROR (``nothing behind [[retimed]] changed in the random cycles``), since random inputs never reach the header's code-length state. The entry was taken out again. Synthesis with ``-nordff`` keeps the flops' names and is the fix at the top's next rebuild.
+- clocks: the port registers' skew (91 ps against 62.5 ps) is part of the tree's skew above, and the seven clock pins over 60 ps at typical are input-bank registers on one leaf.
 - structure: the register port's ``reg_addr[1:0]`` and ``reg_wdata[31:15]`` are unread, as the register map says; they are now listed under ``[[allow]]``, and a rerun of structure alone passed (7 of 7).
 
-Each remaining miss is a row in ``signoff/pending``. The configuration changes for crossings and rtl were made after the run and were not rerun in full in the session.
+Each remaining miss is a row in ``signoff/pending``. The configuration changes for crossings were made after the run and were not rerun in the session.
 
 Clock tree, what the global route showed
 ----------------------------------------

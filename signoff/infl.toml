@@ -54,12 +54,6 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register port takes byte addresses of 32-bit registers and ignores bits 1:0, and no writable field reaches above bit 14 (JOB_LENGTH is 15 bits), so write data bits 31:15 are ignored as the interface specification's register map says"
 
-# Yosys turns the code-length order into a 19-entry ROM, folds its address
-# register cl_index into the read port and puts 5 unnamed flops behind it
-[[retimed]]
-registers = ["u_header.cl_index"]
-reason = "memory_dff merges the code-length order ROM's address register (u_header.cl_index) into its read port and memory_map places 5 data flip-flops after the ROM, which select the u_header.cl_len entry written next"
-
 # Resets, asynchronous at the pins
 [[crossing]]
 scheme = "reset"

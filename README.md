@@ -38,7 +38,7 @@ Closed: the specification, interface and integration notes; the design review ta
 Open:
 
 - The ECO stage of both levels. At the lane it buffers the 66 ports that sign-off names, repairs slew with a margin and moves the dist-table SRAM's clock buffer onto a strap, but its detailed route stopped on a pin without access (DRT-1231) and, restarted, converged too slowly for the session (607 violations after two passes, r14). The lane's three slews over 0.32 ns, 66 unbuffered ports and 0.421% VSS drop stand in `signoff/pending` until it runs. The top was therefore finished against the lane's finish stage (`LANE_DONE`).
-- The top's sign-off run (r15) fails slack (setup -132.9 ps, hold -98.3 ps), electrical (192 slews up to 1.16 ns on the header's table data, 20 unbuffered ports), drc (66 markers: the trunk's double-width wires break the kit's width and bend rules on M4 to M7, and 24 M6 spacing markers near lane 3), macros (the lane's final LEF differs from the early one that the top was built with in its implant obstructions), crossings (the reg_clk scan chain ends on the first stage of the register-port reset synchronizer; two configuration entries mended after the run) and rtl (the code-length order ROM, listed as retimed after the run). Hold, slew and port buffers are the top ECO's work; the chain end, the trunk's wire rule and the LEF are the next pass of the top.
+- The top's sign-off run (r15) fails slack (setup -132.9 ps, hold -98.3 ps), electrical (192 slews up to 1.16 ns on the header's table data, 20 unbuffered ports), drc (66 markers: the trunk's double-width wires break the kit's width and bend rules on M4 to M7, and 24 M6 spacing markers near lane 3), macros (the lane's final LEF differs from the early one that the top was built with in its implant obstructions), crossings (the reg_clk scan chain ends on the first stage of the register-port reset synchronizer; two configuration entries mended after the run), clocks (port registers' skew 91 ps against 62.5 ps, seven clock pins at 77 ps against 60 ps at typical) and rtl (5 flops that synthesis put behind the header's code-length order ROM; a retimed listing gave ERROR, and `synth -nordff` is the fix at the next rebuild). Hold, slew and port buffers are the top ECO's work; the chain end, the trunk's wire rule and the LEF are the next pass of the top.
 - Top clock skew 153 ps at slow against 100 ps. The long-leaf split also splits the trunk's lane branches, one region near the stitcher is 60 to 120 ps late, and a clock gate hangs 85 um from its feed (r15).
 - Own final-layout checks (`make check-final`) were not run on these layouts in this session.
 - The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 19,036 logic cells against 22,000 at the largest allowed sync depth.
