@@ -90,6 +90,26 @@ What they come from, and what follows:
 
 Each remaining miss is a row in ``signoff/pending``. The configuration changes for crossings were made after the run and were not rerun in the session.
 
+The run ended ``SIGNOFF FAIL infl (not signed off): 19 passed; failed: rtl, structure, crossings, macros, routing, drc, slack, clocks, electrical, levels``. Two more misses came at its end: routing (6 ``Rect_Only`` markers at the clk pin, where the move onto the track left a jog, and 33 on the trunk's M5) and levels (the lane's own run is OPEN, and sign-off reports that no run of the lane has judged its GDS, which was not traced further).
+
+Own checks
+----------
+
+``make check-final`` parts on the two sign-off folders (r14 for the lane, this run for the top)::
+
+    flat_timing: FAIL worst setup -132.9 ps (func SS), worst hold -44.6 ps (func FF)
+    SS: 31720 sinks, insertion 743.7 ps (at most 600), skew 266.8 ps (at most 100)
+    TT: 31720 sinks, insertion 602.8 ps (at most 600), skew 236.5 ps (at most 100)
+    FF: 31720 sinks, insertion 526.4 ps (at most 600), skew 220.5 ps (at most 100)
+    check_outline: PASS lane 53.19%, aspect 1.000; channels 9.99/10.13/9.99 um, 0 instances in them
+    slvt_share: PASS worst 0.79% (at most 25%)
+    scan_flush: PASS 21 chains, longest 2194 flops, 2278 shifts
+    XCHECK PASS: 318 clk and 79 reg_clk samples
+    ir_budget: PASS worst rail VSS 2.397% at 1.25x peak (at most 3%)
+    clock_slew: PASS no SDC in constraints sets set_max_transition -clock_path
+
+The flat clock figures are well over the flow's own (478.7 ps, 153.0 ps skew at slow), which adds each lane's insertion from its view. Flat, the lanes' registers sit behind the top's trunk and their own tree, so both insertion and skew need the next pass of the top's tree, not only the fixes listed below.
+
 Clock tree, what the global route showed
 ----------------------------------------
 
