@@ -33,6 +33,8 @@ TOP_DENSITY ?= 0.45
 CORNERS := slow typical fast
 LANE_HOLD_MARGIN ?= 10
 TOP_HOLD_MARGIN ?= 5
+# The header's ROM keeps its address register as written (sign-off's register check)
+TOP_SYNTH_ARGS := -nordff
 
 # Detailed routing of the top stops after this iteration (the lane runs until clean)
 TOP_DROUTE_ITERS ?= 6
@@ -54,8 +56,12 @@ LANE_LIBS := $(LANE)/infl_lane_slow.lib $(LANE)/infl_lane_typical.lib $(LANE)/in
 LANE_VIEWS := $(LANE)/infl_lane.lef $(LANE_LIBS)
 BLOCK_ENV := BLOCK_LEFS="$(LANE)/infl_lane.lef" BLOCK_LIBS="$(LANE_LIBS)"
 
-# The top is placed, clocked and routed against early views of the lane, taken
-# from its clock tree, and finished and repaired against the routed lane's views.
+# The top is placed, clocked and routed against views of the lane's finished
+# layout before its ECO (finish.odb, a copy that the ECO leaves alone), and
+# finished and repaired against the views of the lane's final layout. Views
+# from the lane's clock tree, used up to r15, carried estimated clock wires and
+# implant obstructions that differ from the final LEF's (sign-off's macros
+# check, r15).
 EARLY := $(LANE)/early
 EARLY_LIBS := $(EARLY)/infl_lane_slow.lib $(EARLY)/infl_lane_typical.lib $(EARLY)/infl_lane_fast.lib
 EARLY_VIEWS := $(EARLY)/infl_lane.lef $(EARLY_LIBS)
@@ -160,10 +166,12 @@ $(LANE)/final.odb: $(LANE)/finish.hash
 		$(OPENROAD) flow/finish.tcl > $(LANE)/finish.log 2>&1 || (tail -30 $(LANE)/finish.log; false)
 	$(STREAM) $(LANE)/final.def $(LANE)/final.gds --top infl_lane --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
 		--cells $(CELL_GDS) > $(LANE)/stream.log 2>&1 || (tail -30 $(LANE)/stream.log; false)
+	cp $(LANE)/final.odb $(LANE)/finish.odb; cp $(LANE)/final.spef $(LANE)/finish.spef
 	@cat $(LANE)/reports/final_summary.txt
 
-# The ECO rewrites the finished layout in place; its stamp follows the
-# finish's inputs, so it reruns when they or its own script change.
+# The ECO starts from the finish stage's copies (finish.odb, finish.spef) and
+# writes the final layout; its stamp follows the finish's inputs, so it reruns
+# when they or its own script change.
 $(LANE)/eco.hash: $(LANE)/final.odb FORCE
 	@$(HASH) $@ $(LANE)/finish.hash $(LATE_STAGE) flow/eco.tcl scripts/eco_run.sh scripts/stream_gds.py "=$(LANE_HOLD_MARGIN)"
 
@@ -185,13 +193,13 @@ $(LANE_VIEWS) &: $(LANE)/abstract.hash
 	done
 	$(PYTHON) scripts/lef_pin_windows.py $(LANE)/infl_lane.lef
 
-$(EARLY)/abstract.hash: $(LANE)/cts.odb FORCE
+$(EARLY)/abstract.hash: $(LANE)/final.odb FORCE
 	@mkdir -p $(EARLY)
-	@$(HASH) $@ $(LANE)/cts.odb $(COMMON) flow/abstract.tcl scripts/lef_pin_windows.py constraints/infl_lane.func.sdc
+	@$(HASH) $@ $(LANE)/finish.odb $(COMMON) flow/abstract.tcl scripts/lef_pin_windows.py constraints/infl_lane.func.sdc
 
 $(EARLY_VIEWS) &: $(EARLY)/abstract.hash
 	for corner in slow typical fast; do \
-		OUT=$(EARLY) DATABASE=$(LANE)/cts.odb CORNERS=$$corner $(NO_BLOCKS) $(OPENROAD) flow/abstract.tcl \
+		OUT=$(EARLY) DATABASE=$(LANE)/finish.odb CORNERS=$$corner $(NO_BLOCKS) $(OPENROAD) flow/abstract.tcl \
 			> $(EARLY)/abstract_$$corner.log 2>&1 || { tail -30 $(EARLY)/abstract_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/lef_pin_windows.py $(EARLY)/infl_lane.lef
@@ -199,10 +207,10 @@ $(EARLY_VIEWS) &: $(EARLY)/abstract.hash
 # Top
 
 $(TOP)/synth.hash: FORCE
-	@$(HASH) $@ $(TOP_RTL) flow/synth.tcl flow/abc_delay.script scripts/cell_report.py "=$(TOP_RTL)"
+	@$(HASH) $@ $(TOP_RTL) flow/synth.tcl flow/abc_delay.script scripts/cell_report.py "=$(TOP_RTL)" "=$(TOP_SYNTH_ARGS)"
 
 $(TOP)/synth.v: $(TOP)/synth.hash
-	LEVEL=infl OUT=$(TOP) BLACKBOXES=infl_lane RTL_FILES="$(TOP_RTL)" \
+	LEVEL=infl OUT=$(TOP) BLACKBOXES=infl_lane RTL_FILES="$(TOP_RTL)" SYNTH_ARGS="$(TOP_SYNTH_ARGS)" \
 		yosys -q -l $(TOP)/synth.log -c flow/synth.tcl > /dev/null || (tail -20 $(TOP)/synth.log; false)
 	$(PYTHON) scripts/cell_report.py $@ $(TOP)/synth_cells.json --level infl
 
@@ -265,6 +273,7 @@ $(TOP)/final.odb: $(TOP)/finish.hash
 		$(OPENROAD) flow/finish.tcl > $(TOP)/finish.log 2>&1 || (tail -30 $(TOP)/finish.log; false)
 	$(STREAM) $(TOP)/final.def $(TOP)/final.gds --top infl --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/infl_lane.lef \
 		--cells $(CELL_GDS) --block $(LANE)/final.gds > $(TOP)/stream.log 2>&1 || (tail -30 $(TOP)/stream.log; false)
+	cp $(TOP)/final.odb $(TOP)/finish.odb; cp $(TOP)/final.spef $(TOP)/finish.spef
 	@cat $(TOP)/reports/final_summary.txt
 
 $(TOP)/eco.hash: $(TOP)/final.odb FORCE

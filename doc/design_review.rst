@@ -1,7 +1,7 @@
 Llobregat-INFL design review
 ============================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards) and reported only faults that they could show with a failing case. A second reading of the plan added the cases marked R2, and a reading of this specification after the first placement added those marked R3. Each row gives the case, its severity, the fix now in the specification, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the suites of tests/cases.
+The plan was reviewed before design work by readers who had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards) and reported only faults that they could show with a failing case. A second reading of the plan added the cases marked R2, and a reading of this specification after the first placement added those marked R3. The clock tree's change after the first full pass (the trunk's wire rule and the lane branches, in the plan's clock-tree section) was read the same way, from the requirements and the plan alone, and added R4. Its figures are the reading's own estimates from the kit's wire and cell data, not extracted results. Each row gives the case, its severity, the fix now in the specification, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the suites of tests/cases.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,18 @@ The plan was reviewed before design work by readers who had only the requirement
      - serious
      - The limit is measured from the last limit sent, within the 256-token buffer.
      - ``+test=leftover,stall`` (suite stall, chunks of about 330 and 500 tokens, where present)
+   * - R4-1
+     - The wire rule covers the trunk, but the branches' layers are left to the router. At slow, the split arm (122 um) and the pair arm (61 um) take 101 ps on M6, 127 ps on M4 and 142 ps on M3, so lanes whose arms land on different layers can differ by 26 to 41 ps.
+     - moderate
+     - Every net from the clock port to each lane buffer takes the trunk's rule (r16). The layers stay the router's choice (M4 to M7 for clocks), so the spread of the four lane pins' arrival is measured in each run. Open.
+     - the flat clock-tree check at every corner (lanes listed apart)
+   * - R4-2
+     - The plan does not say which wire figures the tree stage balances on. With the kit's default clock wire (51.4 ohm/um, 4.3 times M6's resistance) the trunk reads 553 ps at slow instead of about 303 ps, and a tap balanced on it would leave the top's southwest registers about 230 ps after the lanes once routed.
+     - moderate
+     - The tree stage estimates clock wires on M5 (about 19 ohm/um). Balancing on global-route parasitics is open.
+     - the flat clock-tree check at every corner on the routed design
+   * - R4-3
+     - The plan quotes the deck's width rule too narrowly. The technology LEF's width table allows only 1, 5, 9, 13 and 17 times the minimum on M4, M6 and M7, so a triple-width trunk would pass W.3 and still fail in the router, and the no-bend rule covers every shape on M4 to M7.
+     - minor
+     - The plan states the trunk at the layers' own width. No wider wire is needed, since single width costs about 14 ps at slow over the whole trunk (303 ps against 289 ps).
+     - sign-off drc on the top's GDS

@@ -552,6 +552,8 @@ Clock tree
 
 ``clk`` enters at the southwest corner. A trunk runs to a point under the middle of the lane row and splits into equal branches to the four lane clock pins, and the top's own flip-flops and macros hang on it at delays that match the lanes' internal insertion. Insertion must stay within 600 ps and skew within 100 ps over every register and macro clock pin of the whole hierarchy, at every corner. We plan about 350 ps for the top's part and 150 ps inside a lane. The trunk's horizontal runs are on M6 and its vertical runs on M7, both at double width and spacing.
 
+Change after the first full pass (r15): the kit's deck bars widths that are an even multiple of the minimum on M4 to M7 (rule W.3) and bends on those layers (AUX.3), and the technology LEF allows only 1, 5, 9, 13 and 17 times the minimum width there. The trunk at double width broke both rules, and the detailed router left Rect Only markers on it. The trunk and the lane branches now take the layers' own width at double spacing (a non-default rule on M4 to M7). By the design review's estimate (R4-3) this costs about 14 ps at slow over the whole trunk. Its buffers stand about 120 um apart, so the narrower wire adds its resistance to each stage. The branches run from the split under the middle of the lane row to one buffer between each pair of lanes and then to one buffer under each lane's clock pin, so that every lane sees the same number of stages and a last wire of about 13 um; before, one buffer drove two lane pins some 120 um apart, and the tree stage's leaf splitting cut those nets unevenly (lane clock pins 312 to 379 ps at global route). The top's tap is balanced so that the mean arrival at its registers meets the middle of the lanes' earliest and latest internal insertion, from the lanes' views.
+
 Power grid and IR drop
 ----------------------
 

@@ -63,7 +63,11 @@ foreach point $trunk_points {
 }
 set center $net
 
-# Lane branches: one split at the middle, one between each pair of lanes
+# Lane branches: one split at the middle, one between each pair of lanes, and
+# one buffer under each lane's clock pin, so that every lane sees the same
+# three stages and a short last wire. With the pair's buffer driving two lane
+# pins some 140 um apart, the leaf splitting below cut the pair nets and the
+# lanes' pins spread from 312 to 379 ps at global route (r15).
 set branch_net [clock_buffer clk_lanes_split $middle_x $middle_y $center]
 lappend trunk_nets $branch_net
 foreach side {west east} pair [list [lrange $lane_x 0 1] [lrange $lane_x 2 3]] {
@@ -72,8 +76,12 @@ foreach side {west east} pair [list [lrange $lane_x 0 1] [lrange $lane_x 2 3]] {
     lappend trunk_nets $pair_net
     foreach pin $lane_pins {
         lassign [$pin getAvgXY] found pin_x pin_y
-        if {abs([ord::dbu_to_microns $pin_x] - $x) < 70.0} {
-            $pin connect $pair_net
+        set pin_x [ord::dbu_to_microns $pin_x]
+        if {abs($pin_x - $x) < 70.0} {
+            set lane_name [[$pin getInst] getName]
+            set lane_net [clock_buffer clk_lane_[string map {. _} $lane_name] $pin_x $middle_y $pair_net]
+            lappend trunk_nets $lane_net
+            $pin connect $lane_net
         }
     }
 }
@@ -105,8 +113,29 @@ global_connect
 detailed_placement
 
 # Tap delay: the top's registers meet the lanes' at the typical corner
-# Each lane's arrival counts its own insertion from its view. Buffers go ahead
-# of the tap, or ahead of the lane split if the top is the later side.
+# Each lane's arrival counts its own insertion from its view, at the middle of
+# the view's earliest and latest clock-tree paths, so that mean meets mean. The
+# latest path alone (r15) set the top's registers about 22 ps late at typical,
+# and flat timing of r15 put the top's median 63 ps after the lanes' middle at
+# slow. Buffers go ahead of the tap, or ahead of the lane split if the top is
+# the later side.
+proc block_mid_insertion {pin corner} {
+    set cell [get_name [[$pin instance] cell]]
+    if {![info exists ::block_mids($cell,$corner)]} {
+        set ::block_mids($cell,$corner) 0.0
+        foreach view $::env(BLOCK_LIBS) {
+            if {![string match */${cell}_$corner.lib $view]} continue
+            set text [read [set handle [open $view]]][close $handle]
+            if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $text -> latest]
+                || ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"} $text -> earliest]} {
+                error "no clock-tree paths in $view"
+            }
+            set ::block_mids($cell,$corner) [expr {($latest + $earliest) / 2.0}]
+        }
+    }
+    return $::block_mids($cell,$corner)
+}
+
 proc mean_arrival {pins corner} {
     sta::worst_slack_cmd max
     set sum 0.0
@@ -115,7 +144,7 @@ proc mean_arrival {pins corner} {
         dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
             lassign $key clock at edge
             if {$clock ne "clk" || $at ne $corner || $edge ne "rise"} continue
-            set sum [expr {$sum + $time * 1e12 + [block_insertion $pin $corner]}]
+            set sum [expr {$sum + $time * 1e12 + [block_mid_insertion $pin $corner]}]
             incr count
         }
     }
@@ -219,15 +248,17 @@ for {set round 0} {$round < 8} {incr round} {
 global_connect
 detailed_placement
 
-# Trunk wires at double width and spacing
-set ndr_widths {}
+# Trunk wires at double spacing and the layers' own width
+# The kit's deck bars widths that are even multiples of the minimum on M4 to M7
+# (W.3) and bends in wide wires (AUX.3), and the router left Rect Only markers
+# on the double-width M5: the trunk at double width and spacing broke all three
+# (r15). Double spacing alone keeps the trunk's neighbours away.
 set ndr_spacings {}
 foreach name {M4 M5 M6 M7} {
     set layer [[ord::get_db_tech] findLayer $name]
-    lappend ndr_widths $name [expr {2 * [ord::dbu_to_microns [$layer getWidth]]}]
     lappend ndr_spacings $name [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
-create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
+create_ndr -name clock_trunk -spacing $ndr_spacings
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }

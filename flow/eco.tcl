@@ -9,14 +9,14 @@ set sdc $::env(SDC)
 set reports $out/reports
 
 set ::clock_tree_built 1
-load_design $out/final.odb $sdc
+load_design $out/finish.odb $sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Parasitics from the finished layout, one set for every corner
-if {[file exists $out/final.spef]} {
+if {[file exists $out/finish.spef]} {
     foreach corner $corners {
-        read_spef -corner $corner $out/final.spef
+        read_spef -corner $corner $out/finish.spef
     }
 } else {
     estimate_parasitics -placement
@@ -112,9 +112,9 @@ repair_design -slew_margin 15 -cap_margin 10
 
 # Hold on the extracted wires again, since placement estimates on the routed
 # lane asked for 295 hold buffers where its extracted parasitics asked for 16
-if {[file exists $out/final.spef]} {
+if {[file exists $out/finish.spef]} {
     foreach corner $corners {
-        read_spef -corner $corner $out/final.spef
+        read_spef -corner $corner $out/finish.spef
     }
 }
 # At the top, setup is left to the tree: on the routed parasitics of the first
@@ -160,6 +160,56 @@ dict for {name members} [net_pins] {
     }
     incr touched
 }
+# Wires of the cells beside each new or moved cell
+# The cells that the ECO placed sit among routed ones, whose pin vias and M2
+# stubs then crowd the new pins: the lane's first ECO route began with 1,136
+# violations, most of them M1 and M2 spacing (r14), and cleared about half an
+# iteration's worth an hour. The nets of every cell within 1 um in the same
+# row, or above or below it, are rerouted with the touched ones.
+set bins {}
+set bin [ord::microns_to_dbu 5.0]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    lassign [$inst getLocation] x y
+    dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+}
+set reach_x [ord::microns_to_dbu 1.0]
+set reach_y [ord::microns_to_dbu 0.3]
+set changed_cells [lmap inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    set name
+}]
+set neighbour_nets {}
+foreach name $changed_cells {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]; set x1 [expr {[$box xMax] + $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]; set y1 [expr {[$box yMax] + $reach_y}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} continue
+            foreach other [dict get $bins "$bx,$by"] {
+                set b [$other getBBox]
+                if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    dict set neighbour_nets [$net getName] 1
+                }
+            }
+        }
+    }
+}
+set beside 0
+foreach name [dict keys $neighbour_nets] {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr beside
+    incr touched
+}
+puts "eco: [llength $changed_cells] new or moved cells, $beside nets beside them to reroute"
+
 # Pins without access
 # On a routed layout the router can stop on a pin that it finds no access
 # point for (DRT-1231), on a net that the ECO did not touch, and by then it has

@@ -7,8 +7,10 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
-place_pin -pin_name clk -layer M4 -location {0 4.0} -pin_size {0.24 0.024}
-place_pin -pin_name rst_n -layer M4 -location {0 7.0} -pin_size {0.24 0.024}
+# Centred on M4 tracks (y = 0.012 + 0.048 k): off track, the detailed router
+# found no access (DRT-0206) and the move onto the track left a jog (r15).
+place_pin -pin_name clk -layer M4 -location {0 4.044} -pin_size {0.24 0.024}
+place_pin -pin_name rst_n -layer M4 -location {0 6.972} -pin_size {0.24 0.024}
 
 proc ports {pattern} {
     set names {}

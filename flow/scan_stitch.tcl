@@ -150,6 +150,31 @@ proc hold_aware_order {insts arrivals} {
     return $order
 }
 
+# The flop whose D a first stage feeds, straight or through one inverter or
+# buffer. Synthesis names a second stage after the net it drives (the top's
+# u_regs.reg_side_rst_n follows u_regs.u_reg_reset_sync.stage1), so the name
+# alone found no partner there and the reg_clk chain ended on a first stage (r15).
+proc stage_fed_by {inst} {
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} { return "" }
+    set nets [list $output]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set cell [$iterm getInst]
+        if {![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} continue
+        set next [[$cell findITerm Y] getNet]
+        if {$next ne "NULL"} { lappend nets $next }
+    }
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] ne "D"} continue
+            set flop [$iterm getInst]
+            if {$flop ne $inst && [string match SDFH* [[$flop getMaster] getName]]} { return $flop }
+        }
+    }
+    return ""
+}
+
 # Put each synchronizer's second stage right after its first
 proc pair_synchronizers {insts} {
     set names {}
@@ -159,7 +184,12 @@ proc pair_synchronizers {insts} {
         set name [$inst getName]
         if {[string match *stage1* $name]} {
             set partner [string map {stage1 stage2} $name]
-            if {[dict exists $names $partner]} { dict set second $name [dict get $names $partner] }
+            if {[dict exists $names $partner]} {
+                dict set second $name [dict get $names $partner]
+            } else {
+                set found [stage_fed_by $inst]
+                if {$found ne "" && [dict exists $names [$found getName]]} { dict set second $name $found }
+            }
         }
     }
     set partners [dict values $second]

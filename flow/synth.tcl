@@ -52,8 +52,12 @@ hierarchy -check -top $level
 # Kogge-Stone carry chains in place of the kit's full-adder cells. State
 # machines stay as written: FSM extraction took 13 minutes on the top and
 # recodes state registers, which equivalence would then have to match.
-synth -top $level -flatten -nofsm -extra-map +/choices/kogge-stone.v -run :fine
-synth -top $level -flatten -nofsm -extra-map +/choices/kogge-stone.v -run fine:check
+# SYNTH_ARGS adds the level's own options. The top takes -nordff: the memory
+# pass otherwise folds the header's code-length order register into the read
+# port of its ROM, and sign-off's register check then misses 57 registers (r15).
+set synth_args [expr {[info exists ::env(SYNTH_ARGS)] ? $::env(SYNTH_ARGS) : ""}]
+synth -top $level -flatten -nofsm {*}$synth_args -extra-map +/choices/kogge-stone.v -run :fine
+synth -top $level -flatten -nofsm {*}$synth_args -extra-map +/choices/kogge-stone.v -run fine:check
 chformal -remove
 delete t:\$print
 opt -purge

@@ -2,9 +2,11 @@
 
 write_abstract_lef -bloat_occupied_layers covers every used layer with one rectangle that reaches 0.12 um
 past the die edge, over the pins too, and the top's router then finds no access point to them. Each window
-spans the pin and a clearance to either side, on the pin's layer and the two beside it, from the bottom
-of the obstruction to the pin's top edge plus twice the clearance. Below the core only pin stubs exist,
-so nothing else is uncovered.
+spans the pin and a clearance to either side, on the pin's layer and the one below it, from the bottom
+of the obstruction to the pin's top edge plus twice the clearance. The top's router reaches a pin along
+its own layer or by a via from below. A window on the layer above too (up to r15) uncovered the lane's
+own M6 wires 0.064 um inside its south edge, and the top's via pads beside them broke M6.S.1 at lanes 0
+and 3 (r15).
 """
 import argparse
 import re
@@ -34,8 +36,8 @@ def parse_pins(text):
                     raise ValueError(f"pin {name} on {layer}, which has no spacing here")
                 if y0 > SOUTH_EDGE:
                     raise ValueError(f"pin {name} is not on the south edge (y {y0})")
-                # The pin's layer and the two beside it, so that a via can land too
-                for level in (-1, 0, 1):
+                # The pin's layer and the one below it, so that a via from below can land too
+                for level in (-1, 0):
                     other = LAYERS[LAYERS.index(layer) + level]
                     space = CLEARANCE[other]
                     windows.setdefault(other, []).append((x0 - space, x1 + space, y1 + 2 * space))
