@@ -264,12 +264,12 @@ foreach net $trunk_nets {
 }
 
 # reg_clk's feed: a buffer every 100 um from its port to the builder's root
-# The port is on the west edge beside lane 0 and the registers sit some 260 um
-# east near the south edge, so the root hung on an unbuffered wire of about
-# 480 um. The resizer's clock-net repair buffered it (skew 51 -> 8 ps at slow)
-# but left the netlist in a state that the next repair could not read, so the
-# chain is laid here: south past the corridor beside the core's west edge,
-# then straight toward the root.
+# The resizer's clock-net repair buffered the port's long wire but left the
+# netlist in a state that the next repair could not read, so the chain is laid
+# here. It starts inside the core edge next to the port, which is on the south
+# edge with the register port. Up to r16 it started by the west edge as if the
+# port were there, and the port's wire of about 430 um gave 0.53 ns of slew at
+# the first buffer (r15).
 set reg_net [$block findNet reg_clk]
 set reg_loads [$reg_net getITerms]
 set sum_x 0.0; set sum_y 0.0
@@ -281,9 +281,10 @@ foreach load $reg_loads {
 set root_x [expr {$sum_x / [llength $reg_loads]}]
 set root_y [expr {$sum_y / [llength $reg_loads]}]
 foreach load $reg_loads { $load disconnect }
-set west_edge [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-set x [expr {$west_edge + 1.0}]
-set y [expr {$middle_y - 2.0}]
+lassign [[$block findBTerm reg_clk] getFirstPinLocation] found port_x port_y
+set core [$block getCoreArea]
+set x [ord::dbu_to_microns [expr {min(max($port_x, [$core xMin]), [$core xMax])}]]
+set y [ord::dbu_to_microns [expr {min(max($port_y, [$core yMin]), [$core yMax])}]]
 set net [clock_buffer clk_reg_feed_0 $x $y $reg_net]
 set steps [expr {int(ceil((abs($root_x - $x) + abs($root_y - $y)) / 100.0))}]
 for {set k 1} {$k < $steps} {incr k} {

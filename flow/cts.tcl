@@ -178,6 +178,17 @@ if {$level eq "infl"} {
     split_long_leaves 40.0
 }
 
+# One tie cell for each load at the top
+# Synthesis left one TIELO for the constant table bits of all four lanes, a
+# net of some 450 um with 1.16 ns of slew (r15); the resizer leaves tie nets
+# alone.
+if {$level eq "infl"} {
+    foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+        set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+        repair_tie_fanout -separation 1.0 $library/$cell/$port
+    }
+}
+
 # Chains again, hold-aware
 set ::scan_after_tree 1
 source flow/scan_$level.tcl
