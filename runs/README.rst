@@ -238,5 +238,25 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0 (global route of r13)
      - 39 (Rect Only on the trunk's M5)
      - 49.6%
+   * - r16
+     - top
+     - RTL 10cb2c9, flow a3f1dcd
+     - second pass from synthesis: tree, global route, detailed route (seven passes), finish, GDS, full signoff run
+     - +62.5 (extracted)
+     - 0
+     - -47.9 (fast), -74.9 (slow), flow's extracted figures
+     - 0
+     - 0
+     - 49.7%
+   * - r17
+     - lane
+     - RTL 10cb2c9, flow a3f1dcd
+     - ECO stage, third attempt, stopped (router lost every wire on a pin without access)
+     - -
+     - -
+     - -
+     - -
+     - 12 after six passes, then stopped
+     - 53.2%
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r11 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the finished lane's GDS of r13, ``infl_place.png`` the placed top of r12, with the corridor under the lanes, and ``infl_route.png`` the finished top's GDS of r15.
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r11 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the finished lane's GDS of r13, ``infl_place.png`` the placed top of r16, with the corridor under the lanes, and ``infl_route.png`` the finished top's GDS of r16.

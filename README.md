@@ -6,7 +6,7 @@ Llobregat-INFL is a four-lane speculative Deflate decoder for a storage offload 
 
 ![Lane, finished GDS](runs/infl_lane_route.png)
 
-The design is **not signed off**. The RTL is frozen at commit 10cb2c9. The lane is routed clean and finished to GDS, and its second full `signoff run` (r14) is SIGNOFF OPEN: 26 checks pass, and ir and electrical miss, each a row in `signoff/pending`. The top is routed (six iterations of detailed route, 39 violations left), finished to GDS and taken through its first full `signoff run` (r15), which fails (SIGNOFF FAIL: 19 checks pass; rtl, structure, crossings, macros, routing, drc, slack, clocks, electrical and levels fail); each miss of that run is now a row in `signoff/pending` with its figure, except those mended in the configuration after it (see Open). Neither level has been through the ECO stage. Figures below name their run and commit; records are in `runs/`.
+The design is **not signed off**. The RTL is frozen at commit 10cb2c9. The lane is routed clean and finished to GDS, and its second full `signoff run` (r14) is SIGNOFF OPEN: 26 checks pass, and ir and electrical miss. Its ECO stage, which is to close those, has missed in three attempts (r14, r17). The top was rebuilt from synthesis in a second pass (r16): detailed route with no violations, finished to GDS, and its full `signoff run` is SIGNOFF OPEN: 25 checks pass (rtl, crossings, macros, routing, drc and lvs among them, which failed in r15), and slack, clocks, electrical and levels miss. Every miss is a row in `signoff/pending`. Figures below name their run and commit; records are in `runs/`.
 
 ## Targets and results
 
@@ -14,33 +14,33 @@ Timing before the clock tree uses ideal clocks. Top figures rest on the lane's f
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +68.2 ps; top: sign-off setup -132.9 ps (523 endpoints, stitcher), flow's extracted figure +66.6 ps | lane r14, 82f447c; top r15, 82f447c |
-| Hold, every corner | no negative slack | lane: sign-off hold slack +7.7 ps; top: -98.3 ps slow, -84.8 ps fast (lane outputs into the resolver); flat over both netlists -13.1 ps slow, -44.6 ps fast | as above; check-flat-timing on r15 |
+| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +68.2 ps; top: sign-off setup -172.4 ps (522 endpoints, stitcher launch clocked 192 ps after capture), flow's extracted figure +62.5 ps | lane r14, 82f447c; top r16, f280730 |
+| Hold, every corner | no negative slack | lane: sign-off hold slack +7.7 ps; top: slow passes, -4.2 ps typical, -18.2 ps fast (73 endpoints); flat over both netlists -30.9 ps fast | lane r14; top r16, f280730; check-flat-timing on r16 |
 | Sustained throughput | at least 3.2 bytes per cycle | 3.57 | bench `+test=sustained`, r14 |
 | Peak-power run | under 50,000 cycles | 34,583 cycles | bench `+test=peak`, r14 |
 | Lane size, sync depth 64 to 128 | nearest 22,000 cells | 19,036 logic cells at depth 128 (20,276 cells by sign-off's count) | r01, d8615f1; r14 |
 | Top's own logic | at most 48,000 logic cells (1.5 x 32,000) | 43,106 | r04, 11f18a5 |
 | Lane utilization, near-square | 54% routed | 53.19% (cells, taps and macros over the core), outline 112.27 x 112.32 um | check-outline on r14 |
-| Channels between lanes | at most 12 um, power only | 9.99, 10.13 and 9.99 um, no instance in them | check-outline on r15 |
-| SLVT share | at most 25% of cells | 0.43% over the hierarchy (lane 0.23%, top's own 0.79%) | check-slvt on r14 and r15 |
-| Scan chains flush in shift mode | all 21 | 21 of 21 on the final netlists, longest 2,194 flops | check-scan-flush on r14 and r15 |
-| Coverage, lines and branches | 90% | 100% at both levels, with reasoned exclusions | r14 (lane), r15 (top) |
-| Mutants | 85% (lane), as locked (top) | lane 27 of 30 (90%); top passed | r14, r15 |
-| Clock insertion, skew (flat) | 600 ps, 100 ps | flat over 31,720 sinks: insertion 743.7 ps slow, 602.8 typical, 526.4 fast; skew 266.8, 236.5, 220.5 ps (the flow's figure with the lanes' views: 478.7 ps, skew 153.0 ps slow) | check-clock-tree on r15 and r14's sign-off runs |
-| Clock-pin slew, typical | 60 ps | lane 16.5 ps; top 26.9 ps (extracted) | r13, r15 |
-| Static IR drop at 1.25 x peak power | 3% per rail | VSS 2.397% (top 1.496% plus lane 0.421%, times 1.25), VDD 2.282%; the lane alone misses its 0.4% share | check-ir-budget on r14 and r15 |
-| DRC, LVS | clean | lane: drc 3 of 3, lvs 7 of 7 passed; top: drc 3 of 10 (66 markers on the clock trunk's double-width wires and at one M6 spot) | r14, r15 |
+| Channels between lanes | at most 12 um, power only | 9.99, 10.13 and 9.99 um, no instance in them | check-outline on r16 |
+| SLVT share | at most 25% of cells | 0.80% over the hierarchy (lane 0.23%, top's own 1.76%) | check-slvt on r14 and r16 |
+| Scan chains flush in shift mode | all 21 | 21 of 21 on the final netlists, longest 2,191 flops | check-scan-flush on r14 and r16 |
+| Coverage, lines and branches | 90% | 100% at both levels, with reasoned exclusions | r14 (lane), r16 (top) |
+| Mutants | 85% (lane), as locked (top) | lane 27 of 30 (90%); top passed | r14, r16 |
+| Clock insertion, skew (flat) | 600 ps, 100 ps | flat over 31,705 sinks: insertion 748.4 ps slow, 598.2 typical, 512.6 fast; skew 279.1, 233.6, 207.8 ps. The four lanes now arrive within 3.4 ps of each other (579.3 to 661.4 ps at slow); the top's own sinks spread from 469.3 to 748.4 ps | check-clock-tree on r16 and r14's sign-off runs |
+| Clock-pin slew, typical | 60 ps | lane 16.5 ps; top: sign-off 141.2 ps on 4 of 8,829 pins (worst u_bankport.read_data[416]) | r13; r16, f280730 |
+| Static IR drop at 1.25 x peak power | 3% per rail | VSS 2.541% (top 1.611% plus lane 0.421%, times 1.25), VDD 2.483%; the lane alone misses its 0.4% share | check-ir-budget on r14 and r16 |
+| DRC, LVS | clean | lane: drc 3 of 3, lvs 7 of 7 passed; top: drc 3 of 3, lvs 7 of 7 passed | r14; r16, f280730 |
 
 ## Closed and open
 
-Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9; the testbench, whose twelve runs pass (sustained 3.57 bytes per cycle); mutants at both levels (lane 27 of 30, r14); gate-level runs of both levels (24 of 24 each); equivalence of the lane's netlist to its RTL, with the distance-base ROM's address register listed as retimed (r14); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order (r08); the top's trunk, balanced branches and tap (r09); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations and finished to GDS, and signed off with only ir and electrical open (r14); the top's corridor floorplan (r12); the top routed, finished to GDS and through a full sign-off run (r15); CI.
+Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, and R4 for the clock change of r16); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9; the testbench, whose twelve runs pass (sustained 3.57 bytes per cycle); mutants at both levels (lane 27 of 30, r14); gate-level runs of both levels (24 of 24 each); equivalence and the register check of both netlists against their RTL (the lane's distance-base ROM register listed as retimed, r14; the top synthesized with `-nordff`, r16); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order, with every synchronizer's second stage after its first (r08, r16); the top's trunk, balanced branches and tap, with one buffer under each lane's clock pin (r09, r16); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations and finished to GDS, and signed off with only ir and electrical open (r14); the top's corridor floorplan (r12); the top routed with no violations, finished to GDS and through a full sign-off run in which rtl, crossings, macros, routing, drc and lvs pass (r16); CI.
 
 Open:
 
-- The ECO stage of both levels. At the lane it buffers the 66 ports that sign-off names, repairs slew with a margin and moves the dist-table SRAM's clock buffer onto a strap, but its detailed route stopped on a pin without access (DRT-1231) and, restarted, converged too slowly for the session (607 violations after two passes, r14). The lane's three slews over 0.32 ns, 66 unbuffered ports and 0.421% VSS drop stand in `signoff/pending` until it runs. The top was therefore finished against the lane's finish stage (`LANE_DONE`).
-- The top's sign-off run (r15) fails slack (setup -132.9 ps, hold -98.3 ps), electrical (192 slews up to 1.16 ns on the header's table data, 20 unbuffered ports), drc (66 markers: the trunk's double-width wires break the kit's width and bend rules on M4 to M7, and 24 M6 spacing markers near lane 3), macros (the lane's final LEF differs from the early one that the top was built with in its implant obstructions), crossings (the reg_clk scan chain ends on the first stage of the register-port reset synchronizer; two configuration entries mended after the run), clocks (port registers' skew 91 ps against 62.5 ps, seven clock pins at 77 ps against 60 ps at typical) and rtl (5 flops that synthesis put behind the header's code-length order ROM; a retimed listing gave ERROR, and `synth -nordff` is the fix at the next rebuild). Hold, slew and port buffers are the top ECO's work; the chain end, the trunk's wire rule and the LEF are the next pass of the top.
-- Top clock skew 153 ps at slow against 100 ps. The long-leaf split also splits the trunk's lane branches, one region near the stitcher is 60 to 120 ps late, and a clock gate hangs 85 um from its feed (r15).
-- Own final-layout checks on r14's and r15's sign-off runs: check-flat-timing fails (setup -132.9 ps, hold -44.6 ps flat) and check-clock-tree fails (flat insertion 743.7 ps and skew 266.8 ps at slow; the lanes' own insertion adds to the top's tree, which the flow's figure takes from the early views); check-outline, check-slvt, check-scan-flush, check-ir-budget, check-clock-slew (no SDC limits clock-path slew) and the four-state check on the final netlists pass. Both failures are rows in `signoff/pending`.
+- The lane's ECO stage. It buffers the 66 ports that sign-off names, repairs slew with a margin and moves the dist-table SRAM's clock buffer onto a strap, but its detailed route has missed in three attempts: too slow twice, and in r17 the router lost every wire when it found no access to a second scan-enable pin in the sync window (12 violations left after six passes). The lane's three slews over 0.32 ns, 66 unbuffered ports and 0.421% VSS drop stay in `signoff/pending`, and the top is finished against the lane's finish stage (`LANE_DONE`).
+- The top's ECO stage has not run on r16's layout. Sign-off (r16) misses setup by 172.4 ps (522 endpoints, where a stitcher flop is clocked 192 ps after the one it feeds), output setup by 10.7 ps, hold by 4.2 ps typical and 18.2 ps fast (73 endpoints), slew (210 pins at slow, worst 1.15 ns on the constant table bits' tie net) and 30 unbuffered ports. Clocks: the port registers' skew is 146.8 ps at slow against 62.5 ps, and four clock pins read 141 ps against 60 ps at typical. Levels: the lane's own run is OPEN. Sign-off's power for the top read 150.4 mW against 76.0 mW in r15, which was not traced.
+- The top's own clock tree. Flat, its sinks spread from 469.3 to 748.4 ps at slow, against the lanes' 579.3 to 661.4 ps, so flat insertion is 748.4 ps and skew 279.1 ps (check-clock-tree, r16). The stitcher's region is late because the history SRAMs' clock buffers hang on a leaf input net 100 um beyond its other loads (0.47 ns of slew at nine leaves at global route). Two of r16's tree faults (the tie net and reg_clk's feed, which started by the west edge while the port is on the south edge) are fixed in 290d458 and tried at global route only. The flow's own extracted clock figures (269.2 to 389.2 ps at slow) are far below sign-off's extraction, which was not traced.
+- Own final-layout checks on r14's and r16's sign-off runs: check-flat-timing fails (setup -172.4 ps, hold -30.9 ps flat) and check-clock-tree fails (above); check-outline, check-slvt, check-scan-flush, check-clock-slew (no SDC limits clock-path slew), the four-state check on the final netlists and check-ir-budget (VSS 2.541% at 1.25 times peak, VDD 2.483%) pass. Both failures are rows in `signoff/pending`.
 - The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 19,036 logic cells against 22,000 at the largest allowed sync depth.
 - Icarus 13 cannot read the stitcher's variable indices into packed arrays, so the four-state X check runs on the synthesized netlists rather than the RTL.
 - The bench's runs take about 67 s together on a loaded machine, over the 40 s that sign-off asks for (a note, not a failure).
