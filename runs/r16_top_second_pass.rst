@@ -178,4 +178,4 @@ Flat, the four lanes' sinks arrive within 3.4 ps of each other (579.3 to 661.4 p
 What is next
 ------------
 
-The top's tree from the tree stage, with 290d458's fixes, and the history SRAMs' clock buffers taken off the shared leaf net (a tree-stage trial with each such buffer beside the shared net's driver was started in a build folder of its own and had not finished its global route when this record was written; that change is not committed). The tap balance and the tree's checks then need figures that agree with sign-off's extraction, since the flow's own read the clock far earlier. After that, the top's ECO stage for hold, slew and port buffers.
+The top's tree from the tree stage, with 290d458's fixes, and the history SRAMs' clock buffers taken off the shared leaf net (a trial of the tree stage and global route in a build folder of its own, with 290d458 and each such buffer beside the shared net's driver, on five threads, read at global route: setup -164.5 ps against -191.6 ps, clk skew 219.7 ps against 250.5 ps at slow, 56 slew violations against 137 and no leaf input among them, but 364.6 ps of clock-pin slew at the SRAMs, which the buffer now reaches over a long wire; that change is not committed, and a second buffer by the SRAM is its likely completion). The tap balance and the tree's checks then need figures that agree with sign-off's extraction, since the flow's own read the clock far earlier. After that, the top's ECO stage for hold, slew and port buffers.
