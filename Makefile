@@ -33,6 +33,10 @@ TOP_DENSITY ?= 0.45
 CORNERS := slow typical fast
 LANE_HOLD_MARGIN ?= 10
 TOP_HOLD_MARGIN ?= 5
+# The top's ECO repairs hold with 20 ps in hand: flat timing of r16 read the
+# worst hold 12.7 ps below the top's own sign-off run (-30.9 against -18.2 ps
+# at FF), the lanes' views hiding the rest.
+TOP_ECO_HOLD_MARGIN ?= 20
 # The header's ROM keeps its address register as written (sign-off's register check)
 TOP_SYNTH_ARGS := -nordff
 
@@ -173,7 +177,7 @@ $(LANE)/final.odb: $(LANE)/finish.hash
 # writes the final layout; its stamp follows the finish's inputs, so it reruns
 # when they or its own script change.
 $(LANE)/eco.hash: $(LANE)/final.odb FORCE
-	@$(HASH) $@ $(LANE)/finish.hash $(LATE_STAGE) flow/eco.tcl scripts/eco_run.sh scripts/stream_gds.py "=$(LANE_HOLD_MARGIN)"
+	@$(HASH) $@ $(LANE)/finish.hash $(LATE_STAGE) flow/eco.tcl flow/eco_access_infl_lane.txt scripts/eco_run.sh scripts/stream_gds.py "=$(LANE_HOLD_MARGIN)"
 
 $(LANE)/eco.done: $(LANE)/eco.hash
 	LEVEL=infl_lane OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(NO_BLOCKS) \
@@ -277,10 +281,10 @@ $(TOP)/final.odb: $(TOP)/finish.hash
 	@cat $(TOP)/reports/final_summary.txt
 
 $(TOP)/eco.hash: $(TOP)/final.odb FORCE
-	@$(HASH) $@ $(TOP)/finish.hash $(LATE_STAGE) flow/eco.tcl scripts/eco_run.sh scripts/stream_gds.py "=$(TOP_HOLD_MARGIN)"
+	@$(HASH) $@ $(TOP)/finish.hash $(LATE_STAGE) flow/eco.tcl flow/eco_clock_infl.tcl scripts/eco_run.sh scripts/stream_gds.py "=$(TOP_ECO_HOLD_MARGIN)"
 
 $(TOP)/eco.done: $(TOP)/eco.hash
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(BLOCK_ENV) \
+	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(BLOCK_ENV) \
 		scripts/eco_run.sh $(TOP)
 	$(STREAM) $(TOP)/final.def $(TOP)/final.gds --top infl --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/infl_lane.lef \
 		--cells $(CELL_GDS) --block $(LANE)/final.gds > $(TOP)/stream.log 2>&1 || (tail -30 $(TOP)/stream.log; false)

@@ -26,8 +26,15 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
+# The extraction is written and read back: as annotated in the session,
+# extract_parasitics read the lane's clock at 151 to 204 ps at slow, where the
+# same extraction read from its SPEF (as sign-off reads it) gave 196 to 275 ps
+# and 220 ps less setup slack on the worst path. Views up to r16 carried the
+# lighter figures.
 if {$routed} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/abstract_$corner.spef
+    read_spef $out/abstract_$corner.spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

@@ -86,9 +86,14 @@ puts "clock gates: [dict size $gate_sites] back on their placed sites, $roots_mo
 
 # Each SRAM on a leaf buffer of its own beside its clock pin
 # The buffer copies the nearest leaf of the register tree (the builder's
-# clk_regs; its clk tree holds the clock gates) and hangs on the same net, so
-# the SRAM is clocked at the flops' depth. A pin wired straight onto a leaf net
-# lay up to 72 um away and had 130 ps of slew.
+# clk_regs; its clk tree holds the clock gates), so the SRAM is clocked at the
+# flops' depth. A pin wired straight onto a leaf net lay up to 72 um away and
+# had 130 ps of slew. Up to r16 the buffer hung on the leaf's input net, which
+# it lengthened by up to 100 um: the nine leaves under the history SRAMs' two
+# buffers had 0.41 to 0.47 ns of input slew at sign-off. It is now fed by a
+# second buffer beside that net's driver, on the driver's own input, so that
+# the SRAM keeps the leaves' depth and the leaf net its length. The lane, whose
+# SRAM clock pins passed sign-off's slew limit (r13), keeps the single buffer.
 foreach {pin net} $sram_clocks {
     set sram [$pin getInst]
     lassign [$pin getAvgXY] found x y
@@ -106,7 +111,24 @@ foreach {pin net} $sram_clocks {
     set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_[$sram getName]]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    set shared [[$nearest findITerm A] getNet]
+    set driver ""
+    foreach iterm [$shared getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$level eq "infl" && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set feed [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_[$sram getName]_feed]
+        lassign [$driver getLocation] driver_x driver_y
+        $feed setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
+        $feed setPlacementStatus PLACED
+        [$feed findITerm A] connect [[$driver findITerm A] getNet]
+        set feed_net [odb::dbNet_create $block clknet_sram_[$sram getName]_feed]
+        $feed_net setSigType CLOCK
+        [$feed findITerm Y] connect $feed_net
+        [$buffer findITerm A] connect $feed_net
+    } else {
+        [$buffer findITerm A] connect $shared
+    }
     set leaf [odb::dbNet_create $block clknet_sram_[$sram getName]]
     $leaf setSigType CLOCK
     [$buffer findITerm Y] connect $leaf

@@ -68,6 +68,12 @@ check_antennas -report_file $reports/droute_antennas.txt
 
 write_db $out/route.odb
 
-# Reports on extracted parasitics, once the database is saved
+# Reports on extracted parasitics, once the database is saved, read back from
+# their SPEF for each corner as sign-off reads them (the in-session annotation
+# read the clock far earlier; see flow/finish.tcl)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/route.spef
+foreach corner $corners {
+    read_spef -corner $corner $out/route.spef
+}
 stage_reports droute

@@ -44,53 +44,87 @@ set before [net_pins]
 routing_layers $level
 global_route -start_incremental
 
-# Port buffers
-# At the top the lanes' scan pins hung straight on ports 300 um away, which
-# repair cannot buffer from a port, so the top takes buffer_ports unless its
-# layout already has them. In the lane an output driven by a buffer, inverter
-# or delay cell, or by a flip-flop alone, and an input that feeds only those,
-# pass as they are. The rest (the token buffer's read data, the reset and the
-# first scan output, whose flop also feeds logic) get a buffer each beside the
-# pin.
 set cells_before {}
 foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# The top's clock tree, on the finished layout's parasitics
 if {$level eq "infl"} {
-    set buffered 0
-    foreach inst [$block getInsts] {
-        if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-            set buffered 1
-            break
+    source flow/eco_clock_infl.tcl
+}
+
+# Port buffers
+# An output driven by a buffer, inverter or delay cell, or by a flip-flop
+# alone, and an input that feeds only those, pass as they are. The rest get a
+# buffer each beside the pin: in the lane the token buffer's read data, the
+# reset and the first scan output, whose flop also feeds logic; at the top the
+# ports into logic and the lanes' pins (30 ports in r16's sign-off). The top
+# took buffer_ports up to r16, which crashed OpenROAD in the legalizer
+# (pointOffMacro) when tried at global route; one insert_buffer a port serves
+# both levels, and repair_design below buffers the long wire behind it.
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$port getName] in {clk reg_clk scan_en test_mode}} continue
+    set logic 0
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+        set master [[$iterm getInst] getMaster]
+        if {[$port getIoType] eq "OUTPUT"} {
+            if {![$iterm isOutputSignal]} continue
+            set ok [expr {[regexp {^(BUF|INV|HB)} [$master getName]] || ([regexp {^(DFF|SDF)} [$master getName]] && [llength $iterms] == 1)}]
+        } else {
+            set ok [regexp {^(DFF|SDF|BUF|INV|HB)} [$master getName]]
         }
+        if {!$ok} { set logic 1 }
     }
-    if {!$buffered} {
-        buffer_ports -inputs -outputs
+    if {!$logic} continue
+    lassign [$port getFirstPinLocation] found x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer_$port_buffers \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr port_buffers
+}
+puts "eco: $port_buffers port buffers"
+
+if {$level eq "infl"} {
+    # One tie cell for each load
+    # One TIELO tied the constant table bits and 100 lane inputs across the
+    # die: 1.15 ns of slew at sign-off (r16). The tree stage does the same
+    # from 290d458 on; a layout from before gets it here.
+    foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+        set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+        repair_tie_fanout -separation 1.0 $library/$cell/$port
     }
-} else {
-    set port_buffers 0
-    foreach port [$block getBTerms] {
-        set net [$port getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$port getName] in {clk scan_en test_mode}} continue
-        set logic 0
-        set iterms [$net getITerms]
-        foreach iterm $iterms {
-            set master [[$iterm getInst] getMaster]
-            if {[$port getIoType] eq "OUTPUT"} {
-                if {![$iterm isOutputSignal]} continue
-                set ok [expr {[regexp {^(BUF|INV|HB)} [$master getName]] || ([regexp {^(DFF|SDF)} [$master getName]] && [llength $iterms] == 1)}]
-            } else {
-                set ok [regexp {^(DFF|SDF|BUF|INV|HB)} [$master getName]]
-            }
-            if {!$ok} { set logic 1 }
+
+    # reg_clk's feed laid from its port
+    # Up to r16 the feed chain started by the west edge, some 430 um of wire
+    # from the port on the south edge (0.55 ns of slew at its first buffer at
+    # sign-off), and ran back east to the root. Its buffers move, in order, onto
+    # the straight line from the port to the root buffer, so that each keeps
+    # its place in the chain and the tree below is untouched.
+    set feed {}
+    for {set k 0} {[set inst [$block findInst clk_reg_feed_$k]] ne "NULL"} {incr k} {
+        lappend feed $inst
+    }
+    if {[llength $feed]} {
+        set root ""
+        foreach iterm [[[[lindex $feed end] findITerm Y] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} { set root [$iterm getInst] }
         }
-        if {!$logic} continue
-        lassign [$port getFirstPinLocation] found x y
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name port_buffer_$port_buffers \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        incr port_buffers
+        lassign [[$block findBTerm reg_clk] getFirstPinLocation] found port_x port_y
+        set core [$block getCoreArea]
+        set x0 [expr {min(max($port_x, [$core xMin]), [$core xMax])}]
+        set y0 [expr {min(max($port_y, [$core yMin]), [$core yMax])}]
+        lassign [$root getLocation] x1 y1
+        set steps [expr {[llength $feed] + 1}]
+        foreach inst $feed k [lsearch -all $feed *] {
+            set f [expr {double($k) / $steps}]
+            $inst setLocation [expr {int($x0 + $f * ($x1 - $x0))}] [expr {int($y0 + $f * ($y1 - $y0))}]
+            $inst setPlacementStatus PLACED
+        }
+        puts "eco: [llength $feed] reg_clk feed buffers moved onto the line from the port to [$root getName]"
     }
-    puts "eco: $port_buffers port buffers"
 }
 
 # Dist table's clock buffer off the core's top row
@@ -104,9 +138,14 @@ if {$sram_buffer ne "NULL"} {
     $sram_buffer setLocation [expr {$x - [ord::microns_to_dbu 3.5]}] [expr {$y - [$site getHeight]}]
 }
 
-# Repair on placement estimates, since the new nets have no parasitics
-# Sign-off found three slews of 0.33 ns against Liberty's 0.32 on extracted
-# wires, so repair keeps a margin on slew.
+# Repair on the extracted wires first, then on placement estimates
+# The finished nets' slews are read from their extracted parasitics: placement
+# estimates read the top's routed data nets well under sign-off (210 slews
+# over at sign-off in r16, after the tree stage's repair). New nets have no
+# parasitics, so a second pass on placement estimates takes them, with a
+# margin on slew: sign-off found three slews of 0.33 ns against Liberty's 0.32
+# on extracted wires in the lane.
+repair_design -slew_margin 15 -cap_margin 10
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 10
 
@@ -249,6 +288,12 @@ write_def $out/final.def
 write_verilog $out/final.v
 write_sdc -no_timestamp $out/final.sdc
 
+# Reports on the written SPEF, read for each corner: extract_parasitics in a
+# session of three corners left the top's clock at 269 to 389 ps at slow in
+# r16's finish report, where the same SPEF in sign-off read 469 to 748 ps flat.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
+foreach corner $corners {
+    read_spef -corner $corner $out/final.spef
+}
 stage_reports eco

@@ -3,7 +3,14 @@
 # Usage: eco_run.sh OUT (the level's environment as for flow/eco.tcl)
 set -u
 out=$1
+# Cells whose pins an earlier run of the same layout found without access
+# start the list (flow/eco_access_LEVEL.txt, '#' lines are comments)
+seed="flow/eco_access_${LEVEL}.txt"
 rm -f "$out/eco_access.txt"
+if [ -f "$seed" ]; then
+    grep -v '^#' "$seed" | sed '/^$/d' > "$out/eco_access.txt"
+    [ -s "$out/eco_access.txt" ] || rm -f "$out/eco_access.txt"
+fi
 for attempt in 1 2 3; do
     if openroad -no_init -exit flow/eco.tcl > "$out/eco.log" 2>&1; then
         exit 0
