@@ -33,10 +33,10 @@ TOP_DENSITY ?= 0.45
 CORNERS := slow typical fast
 LANE_HOLD_MARGIN ?= 10
 TOP_HOLD_MARGIN ?= 5
-# The top's ECO repairs hold with 20 ps in hand: flat timing of r16 read the
-# worst hold 12.7 ps below the top's own sign-off run (-30.9 against -18.2 ps
-# at FF), the lanes' views hiding the rest.
-TOP_ECO_HOLD_MARGIN ?= 20
+# The top's ECO repairs hold with 10 ps in hand: on r16's layout, flat timing
+# read the worst hold 7.4 ps below the top's own timing with the lane's views
+# (-30.9 against -23.5 ps at FF, the same path).
+TOP_ECO_HOLD_MARGIN ?= 10
 # The header's ROM keeps its address register as written (sign-off's register check)
 TOP_SYNTH_ARGS := -nordff
 

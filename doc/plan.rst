@@ -554,6 +554,8 @@ Clock tree
 
 Change after the first full pass (r15): the kit's deck bars widths that are an even multiple of the minimum on M4 to M7 (rule W.3) and bends on those layers (AUX.3), and the technology LEF allows only 1, 5, 9, 13 and 17 times the minimum width there. The trunk at double width broke both rules, and the detailed router left Rect Only markers on it. The trunk and the lane branches now take the layers' own width at double spacing (a non-default rule on M4 to M7). By the design review's estimate (R4-3) this costs about 14 ps at slow over the whole trunk. Its buffers stand about 120 um apart, so the narrower wire adds its resistance to each stage. The branches run from the split under the middle of the lane row to one buffer between each pair of lanes and then to one buffer under each lane's clock pin, so that every lane sees the same number of stages and a last wire of about 13 um; before, one buffer drove two lane pins some 120 um apart, and the tree stage's leaf splitting cut those nets unevenly (lane clock pins 312 to 379 ps at global route). The top's tap is balanced so that the mean arrival at its registers meets the middle of the lanes' earliest and latest internal insertion, from the lanes' views.
 
+Change on the finished layout (r18): timing of the flow and of the lane's views now reads the extraction back from its SPEF, one corner at a time, as sign-off does. Annotated within the session, the same extraction had read the lane's clock-tree paths at 132 to 194 ps at slow where its SPEF gives 168 to 262 ps, and the top's clock about 200 ps early, so the tap balance of r16 put three delay buffers ahead of the lanes that they did not need. Read from the SPEF, r16's top showed the same figures as sign-off's flat check (469.3 to 748.4 ps at slow). The late end was the stitcher's gated registers, behind delay buffers that the tree builder had put ahead of their clock gates, and the leaves under the history SRAMs' clock buffers. The top's ECO stage now mends the tree on the finished layout before its repairs: a delay buffer goes where every sink below it is later than the median of the top's sinks by more than the buffer's own delay, and each SRAM's clock buffer is fed from a new buffer one level up, beside the driver of the net it used to hang on. The tree stage feeds SRAM buffers the same way from this change on.
+
 Power grid and IR drop
 ----------------------
 

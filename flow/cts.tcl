@@ -117,12 +117,13 @@ foreach {pin net} $sram_clocks {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$level eq "infl" && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-        set feed [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_[$sram getName]_feed]
+        set feed_name clkbuf_sram_[regsub -all {[][\\]+} [$sram getName] _]_feed
+        set feed [odb::dbInst_create $block [$nearest getMaster] $feed_name]
         lassign [$driver getLocation] driver_x driver_y
         $feed setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
         $feed setPlacementStatus PLACED
         [$feed findITerm A] connect [[$driver findITerm A] getNet]
-        set feed_net [odb::dbNet_create $block clknet_sram_[$sram getName]_feed]
+        set feed_net [odb::dbNet_create $block ${feed_name}_net]
         $feed_net setSigType CLOCK
         [$feed findITerm Y] connect $feed_net
         [$buffer findITerm A] connect $feed_net

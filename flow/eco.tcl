@@ -164,7 +164,10 @@ if {[file exists $out/finish.spef]} {
 if {$level ne "infl"} {
     repair_timing -setup -max_passes 100
 }
-repair_hold 5
+# At the top the clock mended above moves the stitcher's gated registers up to
+# 150 ps earlier, and its scan paths then want some 3,300 hold buffers, over
+# 5% of the cells (RSZ-0060 in the first run of this stage on r16).
+repair_hold [expr {$level eq "infl" ? 12 : 5}]
 
 # Only new and resized cells move
 set locked {}
@@ -177,14 +180,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
 }
 # New cells keep a site clear on each side, so that the routed cells around
-# them keep their pin access
+# them keep their pin access. The padding is set on the database's
+# instances, since names with escaped brackets (the SRAMs') fail the lookup
+# of set_placement_padding -instances.
 set new_cells [lmap inst [$block getInsts] {
     if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} continue
-    $inst getName
+    set inst
 }]
-set_placement_padding -instances $new_cells -left 1 -right 1
+foreach inst $new_cells { dpl::set_padding_inst $inst 1 1 }
 detailed_placement
-set_placement_padding -instances $new_cells -left 0 -right 0
+foreach inst $new_cells { dpl::set_padding_inst $inst 0 0 }
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

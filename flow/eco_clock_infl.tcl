@@ -190,12 +190,15 @@ foreach inst [$eco_block getInsts] {
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     set upper [[$driver findITerm A] getNet]
-    set feed [odb::dbInst_create $eco_block [$inst getMaster] [$inst getName]_feed]
+    # Names without the escaped brackets of the SRAMs' own, which the
+    # placer's padding command cannot look up
+    set feed_name [regsub -all {[][\\]+} [$inst getName] _]_feed
+    set feed [odb::dbInst_create $eco_block [$inst getMaster] $feed_name]
     lassign [$driver getLocation] x y
     $feed setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
     $feed setPlacementStatus PLACED
     [$feed findITerm A] connect $upper
-    set net [odb::dbNet_create $eco_block [$inst getName]_feed_net]
+    set net [odb::dbNet_create $eco_block ${feed_name}_net]
     $net setSigType CLOCK
     [$feed findITerm Y] connect $net
     [$inst findITerm A] disconnect
