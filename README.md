@@ -45,6 +45,7 @@ Open:
 - `make signoff` and `make views` have not been run from a clean checkout; the top's databases in the build folder come from r16's route and r18's ECO, run stage by stage.
 - The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 19,036 logic cells against 22,000 at the largest allowed sync depth.
 - Icarus 13 cannot read the stitcher's variable indices into packed arrays, so the four-state X check runs on the synthesized netlists rather than the RTL.
+- The top's mutants check passes, and sign-off notes two survivors (rtl/infl_lane_sync.sv line 82, `record` stuck at 1 in one entry's gate enable; rtl/infl_lane.sv line 314, `window_open` stuck at 1), which have no sharper test yet (r18).
 - Sign-off's power for the top reads 150.2 mW (r18) against 76.0 mW in r15, which was not traced.
 - The bench's runs take about 67 s together on a loaded machine, over the 40 s that sign-off asks for (a note, not a failure).
 
