@@ -159,7 +159,7 @@ foreach entry [lsort -real -index 0 $delays] {
         [$inst getName] $delay [llength $sinks] [expr {$earliest - $reference}]]
     lappend removed [$inst getName]
 }
-# Each goes by hand: its loads join its input net, and it and its output net
+# Each is taken out in the database: its loads join its input net, and it and its output net
 # are destroyed (remove_buffers with no names would strip every buffer).
 foreach name $removed {
     set inst [$eco_block findInst $name]
