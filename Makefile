@@ -73,7 +73,7 @@ EARLY_ENV := BLOCK_LEFS="$(EARLY)/infl_lane.lef" BLOCK_LIBS="$(EARLY_LIBS)"
 NO_BLOCKS := BLOCK_LEFS= BLOCK_LIBS=
 COMMON := flow/common.tcl
 LATE_STAGE := flow/common.tcl flow/reports.tcl flow/stages.tcl
-CI_STEPS := ci-model ci-signoff-lane ci-signoff-top ci-lane-flow ci-early-lane ci-early-top ci-floorplan ci-xcheck
+CI_STEPS := ci-model ci-signoff-lane ci-signoff-top ci-lane-flow ci-early-lane ci-early-top ci-floorplan ci-xcheck ci-formal
 
 .PHONY: all lane top lane-synth lane-floorplan lane-pdn lane-place lane-cts lane-route lane-finish lane-eco lane-abstract \
 	top-synth top-floorplan top-pdn top-place top-cts top-route top-finish top-eco views signoff \
@@ -173,11 +173,13 @@ $(LANE)/final.odb: $(LANE)/finish.hash
 	cp $(LANE)/final.odb $(LANE)/finish.odb; cp $(LANE)/final.spef $(LANE)/finish.spef
 	@cat $(LANE)/reports/final_summary.txt
 
+ECO_SCRIPTS := flow/eco.tcl flow/eco_open.tcl flow/eco_close.tcl
+
 # The ECO starts from the finish stage's copies (finish.odb, finish.spef) and
 # writes the final layout; its stamp follows the finish's inputs, so it reruns
 # when they or its own script change.
 $(LANE)/eco.hash: $(LANE)/final.odb FORCE
-	@$(HASH) $@ $(LANE)/finish.hash $(LATE_STAGE) flow/eco.tcl flow/eco_access_infl_lane.txt scripts/eco_run.sh scripts/stream_gds.py "=$(LANE_HOLD_MARGIN)"
+	@$(HASH) $@ $(LANE)/finish.hash $(LATE_STAGE) $(ECO_SCRIPTS) flow/eco_access_infl_lane.txt scripts/eco_run.sh scripts/stream_gds.py "=$(LANE_HOLD_MARGIN)"
 
 $(LANE)/eco.done: $(LANE)/eco.hash
 	LEVEL=infl_lane OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(NO_BLOCKS) \
@@ -281,14 +283,21 @@ $(TOP)/final.odb: $(TOP)/finish.hash
 	@cat $(TOP)/reports/final_summary.txt
 
 $(TOP)/eco.hash: $(TOP)/final.odb FORCE
-	@$(HASH) $@ $(TOP)/finish.hash $(LATE_STAGE) flow/eco.tcl flow/eco_clock_infl.tcl scripts/eco_run.sh scripts/stream_gds.py "=$(TOP_ECO_HOLD_MARGIN)"
+	@$(HASH) $@ $(TOP)/finish.hash $(LATE_STAGE) $(ECO_SCRIPTS) flow/eco_clock_infl.tcl flow/eco2_infl.tcl scripts/eco_run.sh scripts/stream_gds.py "=$(TOP_ECO_HOLD_MARGIN)"
 
+# The top's ECO runs twice: the first round mends the tree and the ports on
+# the finished layout, the second repairs setup, far clock sinks and the
+# SRAMs' clock arrival on the first round's extracted wires (eco1.odb, a copy
+# of its final layout).
 $(TOP)/eco.done: $(TOP)/eco.hash
 	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(BLOCK_ENV) \
 		scripts/eco_run.sh $(TOP)
+	cp $(TOP)/final.odb $(TOP)/eco1.odb; cp $(TOP)/final.spef $(TOP)/eco1.spef
+	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(BLOCK_ENV) \
+		scripts/eco_run.sh $(TOP) flow/eco2_infl.tcl
 	$(STREAM) $(TOP)/final.def $(TOP)/final.gds --top infl --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/infl_lane.lef \
 		--cells $(CELL_GDS) --block $(LANE)/final.gds > $(TOP)/stream.log 2>&1 || (tail -30 $(TOP)/stream.log; false)
-	@cat $(TOP)/reports/eco_summary.txt
+	@cat $(TOP)/reports/eco2_summary.txt
 	cp $(TOP)/eco.hash $@
 
 # Views of both levels, from their finished layouts
@@ -354,6 +363,11 @@ ci-floorplan: check-floorplan
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model/tests
+
+# The two mutants that survive sign-off's draw at the top, shown equivalent
+# on the sync window (two of the four miters must fail)
+ci-formal:
+	tests/formal/prove.sh build/formal
 
 # Icarus can't take the stitcher's variable indices into packed arrays, so the
 # four-state check runs on the synthesized netlists of both levels.
