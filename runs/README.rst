@@ -278,5 +278,15 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - -
      - 747 after three passes, then stopped
      - 53.2%
+   * - r19
+     - lane
+     - RTL 10cb2c9, flow bffcd8a (ECO split into shared files in 1aaae5a, same effect)
+     - ECO stage, fifth attempt, to the end (six passes), GDS, views, full signoff run: PASS
+     - +67.4 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - -
+     - 0
+     - 53.3%
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r11 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the finished lane's GDS of r13, ``infl_place.png`` the placed top of r16, with the corridor under the lanes, and ``infl_route.png`` the top's GDS after its ECO stage (r18).
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r11 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r19), ``infl_place.png`` the placed top of r16, with the corridor under the lanes, and ``infl_route.png`` the top's GDS after its ECO stage (r18).

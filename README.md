@@ -6,7 +6,7 @@ Llobregat-INFL is a four-lane speculative Deflate decoder for a storage offload 
 
 ![Lane, finished GDS](runs/infl_lane_route.png)
 
-The design is **not signed off**. The RTL is frozen at commit 10cb2c9. The lane is routed clean and finished to GDS, and its second full `signoff run` (r14) is SIGNOFF OPEN: 26 checks pass, and ir and electrical miss. Its ECO stage, which is to close those, has not finished in four attempts (r14, r17, r18). The top was rebuilt from synthesis in a second pass (r16) and went through its ECO stage on the routed layout (r18): the clock tree mended, ports buffered, slew and hold repaired, rerouted with no violations, GDS. Its full `signoff run` on r18 is SIGNOFF OPEN: 25 checks pass (drc, lvs, routing, macros, crossings and rtl among them), and slack, clocks, electrical and levels miss. Every miss is a row in `signoff/pending`. Figures below name their run and commit; the r18 figures come from the layout of r16 after the ECO stage of commit c783d33. Records are in `runs/`.
+The design is **not signed off**. The RTL is frozen at commit 10cb2c9. The lane is **signed off**: after its ECO stage, which finished in its fifth attempt, its full `signoff run` (r19) is SIGNOFF PASS with 28 checks passed. The top was rebuilt from synthesis in a second pass (r16) and went through its ECO stage on the routed layout (r18): the clock tree mended, ports buffered, slew and hold repaired, rerouted with no violations, GDS. Its full `signoff run` on r18 is SIGNOFF OPEN: 25 checks pass (drc, lvs, routing, macros, crossings and rtl among them), and slack, clocks, electrical and levels miss. Every miss is a row in `signoff/pending`. Figures below name their run and commit; the r18 figures come from the layout of r16 after the ECO stage of commit c783d33. Records are in `runs/`.
 
 ## Targets and results
 
@@ -14,8 +14,8 @@ Timing before the clock tree uses ideal clocks. Top figures rest on the lane's f
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +68.2 ps; top: sign-off setup -181.0 ps (355 endpoints, 14.9 ns in all; a stitcher flop to a history SRAM clocked 110 ps ahead of the registers' median), the same as the ECO's own report | lane r14, 82f447c; top r18, c783d33 |
-| Hold, every corner | no negative slack | lane: sign-off hold slack +7.7 ps; top: slow passes, -11.9 ps typical (1 endpoint), -20.3 ps fast (10 endpoints); flat over both netlists -20.3 ps fast | lane r14; top r18, c783d33; check-flat-timing on r18 |
+| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +67.4 ps; top: sign-off setup -181.0 ps (355 endpoints, 14.9 ns in all; a stitcher flop to a history SRAM clocked 110 ps ahead of the registers' median), the same as the ECO's own report | lane r19, 1aaae5a; top r18, c783d33 |
+| Hold, every corner | no negative slack | lane: sign-off hold slack +7.8 ps; top: slow passes, -11.9 ps typical (1 endpoint), -20.3 ps fast (10 endpoints); flat over both netlists -20.3 ps fast | lane r19, 1aaae5a; top r18, c783d33; check-flat-timing on r18 |
 | Sustained throughput | at least 3.2 bytes per cycle | 3.57 | bench `+test=sustained`, r14 |
 | Peak-power run | under 50,000 cycles | 34,583 cycles | bench `+test=peak`, r14 |
 | Lane size, sync depth 64 to 128 | nearest 22,000 cells | 19,036 logic cells at depth 128 (20,276 cells by sign-off's count) | r01, d8615f1; r14 |
@@ -24,28 +24,28 @@ Timing before the clock tree uses ideal clocks. Top figures rest on the lane's f
 | Channels between lanes | at most 12 um, power only | 9.99, 10.13 and 9.99 um, no instance in them | check-outline on r18 |
 | SLVT share | at most 25% of cells | 0.82% over the hierarchy (lane 0.23%, top's own 1.80%) | check-slvt on r14 and r18 |
 | Scan chains flush in shift mode | all 21 | 21 of 21 on the final netlists, longest 2,191 flops | check-scan-flush on r14 and r18 |
-| Coverage, lines and branches | 90% | 100% at both levels, with reasoned exclusions | r14 (lane), r16 (top) |
-| Mutants | 85% (lane), as locked (top) | lane 27 of 30 (90%); top passed | r14, r16 |
+| Coverage, lines and branches | 90% | 100% at both levels, with reasoned exclusions | r19 (lane), r16 (top) |
+| Mutants | 85% (lane), as locked (top) | lane 27 of 30 (90%), control 17 of 20; top passed, two survivors shown equivalent on the sync window (one only at depth 8, under an assumption) | lane r19, 1aaae5a; top r18; `tests/formal/prove.sh` |
 | Clock insertion, skew (flat) | 600 ps, 100 ps | flat over 31,705 sinks: insertion 611.3 ps slow, 478.9 typical, 412.2 fast; skew 157.3, 122.2, 110.4 ps (r16: 748.4 ps, 279.1 ps at slow). Lanes 528.9 to 611.3 ps at slow, the top's own sinks 454.0 to 584.5 ps | check-clock-tree on r18 and r14's sign-off runs |
 | Clock-pin slew, typical | 60 ps | lane 16.5 ps; top: sign-off 142.5 ps on 4 of 8,829 pins (worst u_bankport.read_data[416]) | r13; r18, c783d33 |
 | Port skew (sign-off), slow | 62.5 ps | top: 51.7 ps (146.8 ps in r16) | r18, c783d33 |
-| Static IR drop at 1.25 x peak power | 3% per rail | VSS 2.540% (top 1.611% plus lane 0.421%, times 1.25), VDD 2.483%; the lane alone misses its 0.4% share | check-ir-budget on r14 and r18 |
-| DRC, LVS | clean | lane: drc 3 of 3, lvs 7 of 7 passed; top: drc 3 of 3, lvs 7 of 7 passed | r14; r18, c783d33 |
+| Static IR drop at 1.25 x peak power | 3% per rail | VSS 2.540% (top 1.611% plus lane 0.421%, times 1.25), VDD 2.483%, with r14's lane; the lane's own drop after its ECO is 0.379% VSS and 0.389% VDD, within its 0.4% share | check-ir-budget on r14 and r18; lane sign-off r19 |
+| DRC, LVS | clean | lane: drc 3 of 3, lvs 7 of 7 passed; top: drc 3 of 3, lvs 7 of 7 passed | lane r19, 1aaae5a; top r18, c783d33 |
 
 ## Closed and open
 
-Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, and R4 for the clock change of r16); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9; the testbench, whose twelve runs pass (sustained 3.57 bytes per cycle); mutants at both levels (lane 27 of 30, r14); gate-level runs of both levels (24 of 24 each); equivalence and the register check of both netlists against their RTL (the lane's distance-base ROM register listed as retimed, r14; the top synthesized with `-nordff`, r16); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order, with every synchronizer's second stage after its first (r08, r16); the top's trunk, balanced branches and tap, with one buffer under each lane's clock pin (r09, r16); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations and finished to GDS, and signed off with only ir and electrical open (r14); the top's corridor floorplan (r12); the top routed with no violations, finished to GDS and through a full sign-off run in which rtl, crossings, macros, routing, drc and lvs pass (r16); the top's ECO stage on its routed layout, rerouted clean, with its ports buffered and its port skew within the limit (r18); timing of the views and of the flow's reports on the SPEF read back for each corner, equal to sign-off's (r18); CI.
+Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, and R4 for the clock change of r16); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9; the testbench, whose twelve runs pass (sustained 3.57 bytes per cycle); mutants at both levels (lane 27 of 30, r14); gate-level runs of both levels (24 of 24 each); equivalence and the register check of both netlists against their RTL (the lane's distance-base ROM register listed as retimed, r14; the top synthesized with `-nordff`, r16); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order, with every synchronizer's second stage after its first (r08, r16); the top's trunk, balanced branches and tap, with one buffer under each lane's clock pin (r09, r16); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations, finished to GDS, through its ECO stage (66 port buffers, slew, hold, the dist-table SRAM's clock buffer on a strap) and signed off, SIGNOFF PASS (r19); the top's corridor floorplan (r12); the top routed with no violations, finished to GDS and through a full sign-off run in which rtl, crossings, macros, routing, drc and lvs pass (r16); the top's ECO stage on its routed layout, rerouted clean, with its ports buffered and its port skew within the limit (r18); timing of the views and of the flow's reports on the SPEF read back for each corner, equal to sign-off's (r18); CI.
 
 Open:
 
-- The lane's ECO stage. It buffers the 66 ports that sign-off names, repairs slew and moves the dist-table SRAM's clock buffer onto a strap, but its detailed route has not finished in four attempts: too slow twice, in r17 the router lost every wire when it found no access to a second scan-enable pin in the sync window, and in r18 the attempt that listed both cells from the start was stopped after three passes (747 violations) for memory beside the top's ECO. The lane's three slews over 0.32 ns, 66 unbuffered ports and 0.421% VSS drop stay in `signoff/pending`, and the top is finished against the lane's finish stage (`LANE_DONE`).
 - The top's timing after its ECO (r18, sign-off): setup -181.0 ps at slow on 355 endpoints, the worst a stitcher flop to a history SRAM that the tree change clocks about 110 ps ahead of the registers' median, and the stitcher's `pos_add` paths; hold -11.9 ps typical and -20.3 ps fast on 10 stitcher endpoints; 63 slews over 0.32 ns at slow (worst 0.404 ns, 48 of them one stitcher net); four clock pins at 142.5 ps against 60 ps at typical. Levels: the lane's own run is OPEN. The top's ECO does not repair setup.
 - The clock tree, flat (check-clock-tree, r18): insertion 611.3 ps at slow against 600, skew 157.3, 122.2 and 110.4 ps against 100. The ECO took out 12 delay buffers (the builder's ahead of the stitcher's gated registers, and three ahead of the lanes) and fed each SRAM's clock buffer from one level up; the SRAMs are now the earliest sinks (454.0 ps), and the tree stage itself still builds the late gated trees, so a rebuild of the top needs the same rule at its tree stage.
 - Own final-layout checks on r14's and r18's sign-off runs: check-flat-timing fails (setup -181.0 ps, hold -20.3 ps flat) and check-clock-tree fails (above); check-outline, check-slvt, check-scan-flush, check-clock-slew (no SDC limits clock-path slew), the four-state check on the final netlists and check-ir-budget (VSS 2.540% at 1.25 times peak, VDD 2.483%) pass. Both failures are rows in `signoff/pending`.
 - `make signoff` and `make views` have not been run from a clean checkout; the top's databases in the build folder come from r16's route and r18's ECO, run stage by stage.
 - The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 19,036 logic cells against 22,000 at the largest allowed sync depth.
 - Icarus 13 cannot read the stitcher's variable indices into packed arrays, so the four-state X check runs on the synthesized netlists rather than the RTL.
-- The top's mutants check passes, and sign-off notes two survivors (rtl/infl_lane_sync.sv line 82, `record` stuck at 1 in one entry's gate enable; rtl/infl_lane.sv line 314, `window_open` stuck at 1), which have no sharper test yet (r18).
+- The top's mutants check passes, and sign-off notes two survivors (rtl/infl_lane_sync.sv line 82, `record` stuck at 1 in one entry's gate enable; rtl/infl_lane.sv line 314, `window_open` stuck at 1). Neither can change an output, so no test can catch them. `tests/formal/prove.sh` (in CI) proves the first equivalent on the sync window, with a reply's pointer and slot compared under valid (in every cycle they differ, frame 138). The second is proved only on a window of eight entries and under the assumption that no query reaches a lane between an exact start and its next clear; without the assumption the miter fails in frame 6. A bench monitor saw 81 exact starts on lane 3 and no such query over the twelve runs, but the assumption is not proved at the top.
+- The lane's mutants check passes and notes six survivors (7, 20 and 25 of the full draw; 96, 99 and 105 of the control mutants, r19), which have not been given sharper tests or shown equivalent.
 - Sign-off's power for the top reads 150.2 mW (r18) against 76.0 mW in r15, which was not traced.
 - The bench's runs take about 67 s together on a loaded machine, over the 40 s that sign-off asks for (a note, not a failure).
 
@@ -74,4 +74,4 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage` on both levels (and mutants at the top), the lane through global placement, `signoff run --early` on both levels, the floorplan and scan check, the four-state X check and the model's unit tests. `make lane` and `make top` build the levels stage by stage; `build/` should be a link to a folder outside the checkout.
+It runs `signoff run --only lock,design,bench,coverage` on both levels (and mutants at the top), the lane through global placement, `signoff run --early` on both levels, the floorplan and scan check, the four-state X check, the model's unit tests and the equivalence miters of the two surviving top-level mutants. `make lane` and `make top` build the levels stage by stage; `build/` should be a link to a folder outside the checkout.
