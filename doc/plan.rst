@@ -556,7 +556,7 @@ Change after the first full pass (r15): the kit's deck bars widths that are an e
 
 Change on the finished layout (r18): timing of the flow and of the lane's views now reads the extraction back from its SPEF, one corner at a time, as sign-off does. Annotated within the session, the same extraction had read the lane's clock-tree paths at 132 to 194 ps at slow where its SPEF gives 168 to 262 ps, and the top's clock about 200 ps early, so the tap balance of r16 put three delay buffers ahead of the lanes that they did not need. Read from the SPEF, r16's top showed the same figures as sign-off's flat check (469.3 to 748.4 ps at slow). The late end was the stitcher's gated registers, behind delay buffers that the tree builder had put ahead of their clock gates, and the leaves under the history SRAMs' clock buffers. The top's ECO stage now mends the tree on the finished layout before its repairs: a delay buffer goes where every sink below it is later than the median of the top's sinks by more than the buffer's own delay, and each SRAM's clock buffer is fed from a new buffer one level up, beside the driver of the net it used to hang on. The tree stage feeds SRAM buffers the same way from this change on.
 
-Second ECO round at the top (r19): the first round fed the SRAMs one level up, and on its extracted wires they arrived 30 to 70 ps before the registers' median at slow. The history SRAMs' address paths then missed by up to 181 ps while the paths they launch had up to 324 ps in hand. The second round delays an SRAM's clock with delay cells ahead of its clock buffer, by what its inputs need plus 20 ps, but never past the point where both sides have equal slack and never past the latest register. For example, history SRAM 1 (inputs -181.0 ps, outputs +292.0 ps, clock at 476.8 ps) is limited by the latest register at 584.5 ps and gets 107.7 ps. Its input hold at fast (78.7 ps before) pays for that, and hold repair restores what is needed. The round then repairs setup by sizing on the SPEF, gives each group of clock sinks that sits about 23 um from its leaf buffer (over 60 ps of slew at slow) its own copy of that buffer, and repairs hold and slew again.
+Second ECO round at the top: the first round fed the SRAMs one level up, and on its extracted wires they arrived 30 to 70 ps before the registers' median at slow. The history SRAMs' address paths then missed by up to 181 ps while the paths they launch had up to 324 ps in hand. The second round delays an SRAM's clock with delay cells ahead of its clock buffer, by what its inputs need plus 20 ps, but never past the point where both sides have equal slack and never past the latest register. For example, history SRAM 1 (inputs -181.0 ps, outputs +292.0 ps, clock at 476.8 ps) is limited by the latest register at 584.5 ps and gets 107.7 ps. Its input hold at fast (78.7 ps before) pays for that, and hold repair restores what is needed. The round then repairs setup by sizing on the SPEF, gives each group of clock sinks that sits about 23 um from its leaf buffer (over 60 ps of slew at slow) its own copy of that buffer, and repairs hold and slew again.
 
 Power grid and IR drop
 ----------------------
