@@ -13,6 +13,8 @@ CONFIG_NEW_STREAM = 1 << 9
 FLAG_FINAL_BLOCK = 1
 FLAG_TABLES_VALID = 2
 FLAG_RESTART = 4
+FLAG_RESTART_COUNT = 8
+RESTART_COUNT_SHIFT = 8
 
 
 def job_config(start_bit, header, new_stream):
@@ -32,6 +34,7 @@ class Job:
     tables_valid: bool
     restart: bool = False
     note: str = ""
+    restarts: int = None
 
     @property
     def config(self):
@@ -41,7 +44,8 @@ class Job:
     def flags(self):
         return ((FLAG_FINAL_BLOCK if self.final_block else 0)
                 | (FLAG_TABLES_VALID if self.tables_valid else 0)
-                | (FLAG_RESTART if self.restart else 0))
+                | (FLAG_RESTART if self.restart else 0)
+                | (0 if self.restarts is None else FLAG_RESTART_COUNT | self.restarts << RESTART_COUNT_SHIFT))
 
 
 class Suite:
@@ -53,7 +57,7 @@ class Suite:
         self.state = DeviceState()
         self.restart_check = restart_check
 
-    def add(self, data, start_bit=0, header=True, new_stream=False, note=""):
+    def add(self, data, start_bit=0, header=True, new_stream=False, note="", restarts=None):
         data = bytes(data)
         if not 1 <= len(data) <= 16384:
             raise ValueError("job length %d" % len(data))
@@ -63,7 +67,7 @@ class Suite:
         if self.restart_check is not None and not result.error:
             restart = self.restart_check(data, start_bit, header, new_stream, before)
         job = Job(data, start_bit, header, new_stream, result.output, result.error,
-                  result.end_position, result.final_block, result.tables_valid, restart, note)
+                  result.end_position, result.final_block, result.tables_valid, restart, note, restarts)
         self.jobs.append(job)
         return job
 
@@ -104,5 +108,6 @@ def read_suite(directory, name):
         jobs.append(Job(data, config & 7, bool(config & CONFIG_HEADER), bool(config & CONFIG_NEW_STREAM),
                         bytes(out_bytes[first_byte:first_byte + count]), error, end,
                         bool(flags & FLAG_FINAL_BLOCK), bool(flags & FLAG_TABLES_VALID),
-                        bool(flags & FLAG_RESTART)))
+                        bool(flags & FLAG_RESTART), "",
+                        flags >> RESTART_COUNT_SHIFT if flags & FLAG_RESTART_COUNT else None))
     return jobs

@@ -41,6 +41,7 @@ module infl_tb;
     localparam int FLAG_FINAL_BLOCK = 0;
     localparam int FLAG_TABLES_VALID = 1;
     localparam int FLAG_RESTART = 2;
+    localparam int FLAG_RESTART_COUNT = 3;
 
     // Case store sizes
     localparam int JOB_LINES = 1 + 8 * 2048;
@@ -975,7 +976,9 @@ module infl_tb;
                        error($sformatf("END_POSITION %0d, expected %0d", value, job.end_position));
                 1: if (value !== job.out_bytes)
                        error($sformatf("OUTPUT_BYTES %0d, expected %0d", value, job.out_bytes));
-                2: if (value[31:16] != 0 || (job.flags[FLAG_RESTART] && value == 0))
+                2: if (job.flags[FLAG_RESTART_COUNT] && value != 32'(job.flags[31:8]))
+                       error($sformatf("RESTARTS %0d, expected %0d", value, job.flags[31:8]));
+                   else if (value[31:16] != 0 || (job.flags[FLAG_RESTART] && value == 0))
                        error($sformatf("RESTARTS %0d, expected %s", value, job.flags[FLAG_RESTART] ? "at least 1" : "16 bits"));
                 default: begin
                     lowest = 0;

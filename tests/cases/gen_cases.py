@@ -14,8 +14,8 @@ from model.encoder import (BitWriter, code, code_length_code, dist_code, dynamic
                            expand_symbols, from_symbols, length_symbol, limited_lengths, literal, match,
                            raw_bits, run_length_code, write_dynamic_block, write_fixed_block,
                            write_header_fields, write_symbols)
-from model.inflate import (DIST_BASE, DIST_EXTRA, DIST_SYMBOLS, JOB_MAX_BYTES,  # noqa: E402
-                           LENGTH_BASE, LENGTH_EXTRA, LITERAL, LITLEN_SYMBOLS, MATCH, decode_job,
+from model.inflate import (DIST_BASE, DIST_EXTRA, DIST_SYMBOLS, EOB, ERROR,  # noqa: E402
+                           JOB_MAX_BYTES, LENGTH_BASE, LENGTH_EXTRA, LITERAL, LITLEN_SYMBOLS, MATCH, decode_job,
                            inflate_stream)
 from model.speculative import (CHUNK_BITS, LANES, WINDOW_DEPTHS, SpeculativeJob,  # noqa: E402
                                restarts_for_every_depth)
@@ -787,6 +787,91 @@ def queued_link():
     return data, start_bit
 
 
+# Every distance code here takes one byte with its extra bits. Chunk HOLE_CHUNK
+# starts at a match's distance byte, so its guess runs a byte out of step with the
+# true path until a distance of 9 to 12, whose byte reads as a literal, puts it on
+# the true path at its last entry, HOLE_ENTRY, which ends at the chunk's end. A
+# window without that entry misses there and restarts the chunk at its end.
+BYTE_DIST = grouped_lengths([([14, 15], 2), ([12, 13], 3), ([10, 11], 4), ([8, 9], 5), ([6, 7], 6),
+                             ([4, 5], 7), ([0, 1, 2, 3], 8)], DIST_SYMBOLS)
+HOLE_CHUNK = 2
+HOLE_ENTRY = 64
+
+
+def verdict_without(run, entries, depth, cross_first, lost):
+    """overrun_verdict with window entry lost taken out of the match but not out of the count."""
+    window = entries[:depth]
+    slots = set(window[:lost] + window[lost + 1:])
+    last = window[-1] if window else -1
+    for symbol in run.overrun:
+        crossing = symbol.next > CHUNK_BITS * (run.chunk + 2) and symbol.kind != ERROR
+        if crossing and cross_first:
+            return "miss"
+        if symbol.kind in (EOB, ERROR):
+            return "end"
+        if symbol.pos in slots:
+            return "link"
+        if crossing or symbol.pos > last:
+            return "miss"
+    return "end"
+
+
+def hole_link(seed):
+    header = BitWriter()
+    write_dynamic_block(header, [], True, WIDE_LITLEN, BYTE_DIST, eob=False)
+    start_bit = -header.count % 8
+    rng = random.Random(seed)
+
+    def far():
+        return match(rng.randint(3, 10), rng.randint(129, 256))
+
+    symbols = [literal(rng.choice(WIDE_LITERALS)) for _ in range(4)]
+    symbols += [match(rng.randint(131, 257), 1) for _ in range(2)]
+
+    # Bytes up to the match that crosses into the chunk
+    cross_byte = CHUNK_BITS * HOLE_CHUNK // 8 - 1
+    position = (start_bit + header.count) // 8 + len(symbols) + 2
+    while position < cross_byte:
+        if cross_byte - position >= 2 and rng.random() < 0.8:
+            symbols.append(far())
+            position += 2
+        else:
+            symbols.append(literal(rng.choice(WIDE_LITERALS)))
+            position += 1
+
+    # The chunk: the guess stays a byte off until the literal-shaped distance byte
+    symbols += [far() for _ in range(HOLE_ENTRY - 1)]
+    symbols.append(match(rng.randint(3, 10), rng.randint(9, 12)))
+    symbols.append(literal(rng.choice(WIDE_LITERALS)))
+    symbols += [far() for _ in range(120)]
+    data = dynamic_job(symbols, start_bit=start_bit, fill_seed=seed, litlen_lengths=WIDE_LITLEN,
+                       dist_lengths=BYTE_DIST)
+    return data, start_bit
+
+
+def lost_entry_restart(tries=50):
+    """A link at entry HOLE_ENTRY that a window without that entry turns into a miss."""
+    for seed in range(tries):
+        data, start_bit = hole_link(seed)
+        job = SpeculativeJob(data, start_bit, True, True)
+        counts = set()
+        for order in (True, False):
+            report = job.run(max(WINDOW_DEPTHS), order, finish=False)[2]
+            counts.add(report.restarts)
+            record = next((record for record in report.chunks if record.chunk == HOLE_CHUNK - 1), None)
+            verdict = record.verdict if record is not None else None
+            entries = job.guessed(HOLE_CHUNK).entries
+            if verdict is None or verdict.kind != "link" or entries.index(verdict.at) != HOLE_ENTRY:
+                break
+            run = job.run_pass(record.chunk, record.start)
+            if verdict_without(run, entries, max(WINDOW_DEPTHS), order, HOLE_ENTRY) != "miss":
+                break
+        else:
+            if len(counts) == 1:
+                return data, start_bit, counts.pop()
+    raise RuntimeError("no case found")
+
+
 # Every symbol here, extra bits included, is a multiple of 3 bits long, so a decode
 # stays on the residue of its start modulo 3. The true path runs on the residue of
 # bit 2048 and the guess of chunk 1 on that of bit 1024, so the two never meet, and
@@ -903,6 +988,11 @@ def design_review(suite):
     data, start_bit = queued_link()
     suite.add(data, start_bit=start_bit, header=True, new_stream=True,
               note="chunk 6's overrun waits for lane %d's new window and links at its entry %d" % QUEUED_LINK)
+
+    data, start_bit, restarts = lost_entry_restart()
+    suite.add(data, start_bit=start_bit, header=True, new_stream=True, restarts=restarts,
+              note="chunk %d's overrun links at window entry %d, the last, and restarts nothing"
+              % (HOLE_CHUNK - 1, HOLE_ENTRY))
 
 
 # Peak power
