@@ -45,7 +45,7 @@ Open:
 - The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 19,036 logic cells against 22,000 at the largest allowed sync depth.
 - Icarus 13 cannot read the stitcher's variable indices into packed arrays, so the four-state X check runs on the synthesized netlists rather than the RTL.
 - The top's mutants check passes, and sign-off notes two survivors (rtl/infl_lane_sync.sv line 82, `record` stuck at 1 in one entry's gate enable; rtl/infl_lane.sv line 314, `window_open` stuck at 1). Neither can change an output, so no test can catch them. `tests/formal/prove.sh` (in CI) proves the first equivalent on the sync window, with a reply's pointer and slot compared under valid (in every cycle they differ, frame 138). The second is proved only on a window of eight entries and under the assumption that no query reaches a lane between an exact start and its next clear; without the assumption the miter fails in frame 6. A bench monitor saw 81 exact starts on lane 3 and no such query over the twelve runs, but the assumption is not proved at the top.
-- The lane's mutants check passes with 28 of 30 caught and 17 of 20 control mutants. Mutant 7 (entry 64's clock gate of the sync window held off) is caught by `dr` job 22, whose overrun links at the last entry of a 65-entry window and whose `RESTARTS` is checked exactly. Five survivors remain, none given a sharper test or shown equivalent. Mutant 20 (rtl/infl_lane_token.sv line 229, `alloc_ptr` reset to 128) writes 128 stale tokens and moves the lane's pointers by 128, which the stitcher takes up at the next job start (`tok_free` from `tok_wr_ptr`). Mutant 25 (rtl/infl_lane_decode.sv line 397) keeps a chunk restarted at its own end from querying its first overrun symbol, so the link moves one entry on. Mutant 96 (`window_open` always high) is the top's mutant 97, proved by `tests/formal/prove.sh` only at depth 8 and under an assumption. Mutant 99 (rtl/infl_lane_sync.sv line 144) answers a query every three cycles instead of two. Mutant 105 (rtl/infl_lane_sync.sv line 153) keeps the window's query queue across a start or flush. Each of the five changes the lane's ports (sign-off's own proof finds a difference at the lane for 20, 96 and 105), but none was seen to change the data or registers of the top.
+- The lane's mutants check passes with 28 of 30 caught and 17 of 20 control mutants. Mutant 7 (entry 64's clock gate of the sync window held off) is caught by `dr` job 22, whose overrun links at the last entry of a 65-entry window and whose `RESTARTS` is checked exactly. Five survivors remain, none given a sharper test or shown equivalent. Mutant 20 (rtl/infl_lane_token.sv line 229, `alloc_ptr` reset to 128) writes up to 128 stale tokens after a reset and moves the lane's pointers by 128, which the stitcher takes up at the next job start (`tok_free` from `tok_wr_ptr`). Mutant 25 (rtl/infl_lane_decode.sv line 397) keeps a chunk restarted at its own end from querying its first overrun symbol, so the link moves one entry on. Mutant 96 (`window_open` always high) is the top's mutant 97, proved by `tests/formal/prove.sh` only at depth 8 and under an assumption. Mutant 99 (rtl/infl_lane_sync.sv line 144) answers a query every three cycles instead of two. Mutant 105 (rtl/infl_lane_sync.sv line 153) keeps the window's query queue across a start or flush. Each of the five changes the lane's ports (sign-off's own proof finds a difference at the lane for 20, 96 and 105), but none was seen to change the data or registers of the top.
 - Sign-off's power for the top reads 150.2 mW (r18) against 76.0 mW in r15, which was not traced.
 - The bench's runs take about 67 s together on a loaded machine, over the 40 s that sign-off asks for (a note, not a failure).
 
