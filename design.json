@@ -68,7 +68,7 @@
       "+test=errors +seed=4",
       "+test=continuation +seed=5",
       "+test=dr +seed=6",
-      "+test=leftover,stall +seed=7",
+      "+test=leftover,stall,overrun +seed=7",
       "+test=registers",
       "+test=bist",
       "+test=resets +seed=8"

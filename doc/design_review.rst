@@ -101,7 +101,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - A job ends with an error while the lanes hold guessed chunks of match-dense data, up to 256 tokens each. Nothing frees those tokens, so in the next job a guessed chunk on such a lane stalls with its window still open, the overrun before it waits on that window, and the job deadlocks.
      - serious
      - At the start of a job the stitcher loads each lane's free pointer from the lane's write pointer.
-     - ``+test=leftover,stall`` (suite stall; without the reload the second job hangs)
+     - ``+test=leftover,stall,overrun`` (suite stall; without the reload the second job hangs)
    * - R3-2
      - The output stream's 625 ps leaves no room once the launch clock's 500 ps of insertion is added.
      - none
@@ -151,7 +151,7 @@ The plan was reviewed before design work by readers who had only the requirement
      - A chunk of 2-bit matches commits more than 320 tokens, and the resolver reads its limit as lying behind the sync entry and sends the chunk's start again. Found while building the stall suite.
      - serious
      - The limit is measured from the last limit sent, within the 256-token buffer.
-     - ``+test=leftover,stall`` (suite stall, chunks of about 330 and 500 tokens, where present)
+     - ``+test=leftover,stall,overrun`` (suite stall, chunks of about 330 and 500 tokens, where present)
    * - R4-1
      - The wire rule covers the trunk, but the branches' layers are left to the router. At slow, the split arm (122 um) and the pair arm (61 um) take 101 ps on M6, 127 ps on M4 and 142 ps on M3, so lanes whose arms land on different layers can differ by 26 to 41 ps.
      - moderate

@@ -1246,6 +1246,50 @@ def stall(suite):
                "R3-11: chunk 1 of matches links at window entry %d and commits %d tokens" % (entry, committed))
 
 
+# Overrun tokens
+
+# 'a' has a 2-bit code and every other symbol an even length with its extra bits,
+# so a guess on the other parity from the true path stays there. It reads the code
+# of 'a' one bit late as length 277, its four extra bits and a 1-bit distance code
+# with 13 extra bits, so its 22-bit matches fill 47 window entries and reach the
+# chunk's last 11 bits. Each overrun then takes the next chunk's literals one token
+# at a time until it passes that last entry.
+PAIR_LITLEN = grouped_lengths([([96, 97], 2), ([256, 257, 277, 278, 279, 280, 285], 4),
+                               (range(98, 102), 6)], LITLEN_SYMBOLS)
+PAIR_DIST = grouped_lengths([([28, 29], 1)], DIST_SYMBOLS)
+PASS_TOKENS = 500
+
+
+def pass_tokens(job, depth, order):
+    """Tokens of each chunk's committed pass: packed own symbols, then one for each overrun symbol."""
+    counts = {}
+    for record in job.run(depth, order, finish=False)[2].chunks:
+        run = job.run_pass(record.chunk, record.start)
+        used = record.verdict.overrun_used if record.verdict is not None else 0
+        counts[record.chunk] = token_count(run.own) + used
+    return counts
+
+
+def overrun(suite):
+    header = BitWriter()
+    write_dynamic_block(header, [], True, PAIR_LITLEN, PAIR_DIST, eob=False)
+    start_bit = 1 - header.count % 2
+    count = (8 * 2048 - header.count - start_bit - 4) // 2
+    data = dynamic_job([literal(97)] * count, start_bit=start_bit, fill_seed=1201, litlen_lengths=PAIR_LITLEN,
+                       dist_lengths=PAIR_DIST)
+
+    job = SpeculativeJob(data, start_bit, True, True)
+    largest = set()
+    for depth in WINDOW_DEPTHS:
+        for order in (True, False):
+            counts = pass_tokens(job, depth, order)
+            largest.add(max(counts[chunk] for chunk in counts if chunk > 0))
+    if len(largest) != 1 or min(largest) < PASS_TOKENS:
+        raise RuntimeError("restarted passes hold %s tokens" % sorted(largest))
+    suite.add(data, start_bit=start_bit, header=True, new_stream=True,
+              note="%d literals, every restarted pass holds up to %d tokens" % (count, largest.pop()))
+
+
 SUITES = {
     "sustained": sustained,
     "fixed": fixed,
@@ -1257,6 +1301,7 @@ SUITES = {
     "peak": peak,
     "leftover": leftover,
     "stall": stall,
+    "overrun": overrun,
 }
 
 
