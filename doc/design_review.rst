@@ -1,7 +1,7 @@
 Llobregat-INFL design review
 ============================
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards) and reported only faults that they could show with a failing case. A second reading of the plan added the cases marked R2, and a reading of this specification after the first placement added those marked R3. The clock tree's change after the first full pass (the trunk's wire rule and the lane branches, in the plan's clock-tree section) was read the same way, from the requirements and the plan alone, and added R4. Its figures are the reading's own estimates from the kit's wire and cell data, not extracted results. Each row gives the case, its severity, the fix now in the specification, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the suites of tests/cases.
+The plan was reviewed before design work by readers who had only the requirements and the plan. They worked concrete cases through it (area and pin counts against the floorplan, timing budgets across boundaries and corners, clock and power plans, and the design's own hazards) and reported only faults that they could show with a failing case. A second reading of the plan added the cases marked R2, and a reading of this specification after the first placement added those marked R3. The clock tree's change after the first full pass (the trunk's wire rule and the lane branches, in the plan's clock-tree section) was read the same way, from the requirements and the plan alone, and added R4. The row marked T1 was found by a testbench suite after the RTL freeze. Its figures are the reading's own estimates from the kit's wire and cell data, not extracted results. Each row gives the case, its severity, the fix now in the specification, and the test or run that covers it. Test names are the testbench's runs (``+test=NAME``) and the suites of tests/cases.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,8 @@ The plan was reviewed before design work by readers who had only the requirement
      - minor
      - The plan states the trunk at the layers' own width. No wider wire is needed, since single width costs about 14 ps at slow over the whole trunk (303 ps against 289 ps).
      - sign-off drc on the top's GDS
+   * - T1
+     - A restarted chunk whose overrun takes one token for each literal of the next chunk (2-bit literals, 47-entry windows that never match) runs its pass to about 513 tokens, since the lane decodes on while the miss's reply is on its way. The lane's ``drained`` and limit compares measured both pointers from the chunk's head in 9 bits, so the pass wrapped, and the lane stayed in its drain phase and the job hung.
+     - serious
+     - The write pointer is compared with the final and bound pointers directly, which are never 256 tokens from it.
+     - ``+test=leftover,stall,overrun`` (suite overrun; without the fix no stream transfer for 20,000 cycles after 182 of 1,014 words)

@@ -280,7 +280,15 @@ module infl_lane_ctrl (
     end
 
     // Phase sequencing
-    assign drained = (write_ptr - head) >= (final_ptr - head);
+
+    // A pass can run past 512 tokens from its head when a restarted chunk's overrun takes a
+    // token for each literal, so the pointers are compared with each other and not through
+    // the head. The final and bound pointers always lie within the write queue or the query
+    // queue of the write pointer, far less than 256 tokens from it.
+    logic [8:0] final_gap;
+
+    assign final_gap = write_ptr - final_ptr;
+    assign drained = !final_gap[8];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -369,15 +377,18 @@ module infl_lane_ctrl (
     logic [8:0] bound_ptr;
     logic [8:0] limit_ptr;
 
+    logic [8:0] bound_gap;
+
     assign safe_ptr = queue_empty ? alloc_ptr : queue_ptr[queue_head[2:0]];
     assign bound_ptr = (decided || (phase == P_DRAIN) || (phase == P_DONE)) ? final_ptr : safe_ptr;
+    assign bound_gap = bound_ptr - write_ptr;
 
     always_comb begin
         if ((phase == P_IDLE) || (phase == P_ABORT)) begin
             limit_ptr = head;
         end else if (own && (phase == P_RUN)) begin
             limit_ptr = write_ptr;
-        end else if ((write_ptr - head) < (bound_ptr - head)) begin
+        end else if (!bound_gap[8]) begin
             limit_ptr = write_ptr;
         end else begin
             limit_ptr = bound_ptr;
