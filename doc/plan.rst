@@ -536,7 +536,7 @@ Every flip-flop is on a scan chain. A lane has four chains, and its chains leave
 RTL freeze
 ----------
 
-The RTL is frozen at commit 10cb2c9. Since then it changes only for a reason from a report, a review or a failing test, and each such change names its reason in the commit. The lane's outline follows from the frozen RTL: 19,036 logic cells at a sync depth of 128, a core of 110.11 x 110.16 um sized for 50% at the floorplan and 53.2% at global route (flow of b29a4ee), and a die of 112.27 x 112.32 um with its 1.08 um margins.
+The RTL is frozen at commit 10cb2c9. Since then it changes only for a reason from a report, a review or a failing test, and each such change names its reason in the commit. The first came from a failing test (f283d7e): the lane's control measured token pointers from the chunk's head in 9 bits, so a restarted pass that ran past 512 tokens hung the lane in its drain phase (the overrun suite, design review row T1). The fix synthesizes to 18,846 logic cells against 18,900 for the same flow before it, and the outline below stands. The lane's outline follows from the frozen RTL: 19,036 logic cells at a sync depth of 128, a core of 110.11 x 110.16 um sized for 50% at the floorplan and 53.2% at global route (flow of b29a4ee), and a die of 112.27 x 112.32 um with its 1.08 um margins.
 
 Floorplan
 ---------
