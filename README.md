@@ -25,7 +25,7 @@ Timing before the clock tree uses ideal clocks. Top figures rest on the lane's f
 | SLVT share | at most 25% of cells | 0.82% over the hierarchy (lane 0.23%, top's own 1.80%) | check-slvt on r14 and r18 |
 | Scan chains flush in shift mode | all 21 | 21 of 21 on the final netlists, longest 2,191 flops | check-scan-flush on r14 and r18 |
 | Coverage, lines and branches | 90% | 100% at both levels, with reasoned exclusions | r19 (lane), r16 (top) |
-| Mutants | 85% (lane), as locked (top) | lane 27 of 30 (90%), control 17 of 20; top passed, two survivors shown equivalent on the sync window (one only at depth 8, under an assumption) | lane r19, 1aaae5a; top r18; `tests/formal/prove.sh` |
+| Mutants | 85% caught, 70% of the control draw | lane 28 of 30 (93.3%), control 17 of 20; top 28 of 30 (93.3%, one more proved equivalent by sign-off), control 19 of 20; three survivors, two of them shown equivalent on the sync window by our own miters (one only at depth 8, under an assumption) | `signoff run --only mutants` on f283d7e, both levels; `tests/formal/prove.sh` |
 | Clock insertion, skew (flat) | 600 ps, 100 ps | flat over 31,705 sinks: insertion 611.3 ps slow, 478.9 typical, 412.2 fast; skew 157.3, 122.2, 110.4 ps (r16: 748.4 ps, 279.1 ps at slow). Lanes 528.9 to 611.3 ps at slow, the top's own sinks 454.0 to 584.5 ps | check-clock-tree on r18 and r14's sign-off runs |
 | Clock-pin slew, typical | 60 ps | lane 16.5 ps; top: sign-off 142.5 ps on 4 of 8,829 pins (worst u_bankport.read_data[416]) | r13; r18, c783d33 |
 | Port skew (sign-off), slow | 62.5 ps | top: 51.7 ps (146.8 ps in r16) | r18, c783d33 |
@@ -44,13 +44,14 @@ Open:
 - `make signoff` and `make views` have not been run from a clean checkout; the top's databases in the build folder come from r16's route and r18's ECO, run stage by stage.
 - The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 19,036 logic cells against 22,000 at the largest allowed sync depth.
 - Icarus 13 cannot read the stitcher's variable indices into packed arrays, so the four-state X check runs on the synthesized netlists rather than the RTL.
-- The top's mutants check passes, and sign-off notes two survivors (rtl/infl_lane_sync.sv line 82, `record` stuck at 1 in one entry's gate enable; rtl/infl_lane.sv line 314, `window_open` stuck at 1). Neither can change an output, so no test can catch them. `tests/formal/prove.sh` (in CI) proves the first equivalent on the sync window, with a reply's pointer and slot compared under valid (in every cycle they differ, frame 138). The second is proved only on a window of eight entries and under the assumption that no query reaches a lane between an exact start and its next clear; without the assumption the miter fails in frame 6. A bench monitor saw 81 exact starts on lane 3 and no such query over the twelve runs, but the assumption is not proved at the top.
+- The top's mutants check passes, and sign-off notes three survivors. Mutant 25 (rtl/infl_lane_sync.sv line 82, `record` stuck at 1 in one entry's gate enable) and mutant 97 (rtl/infl_lane.sv line 314, `window_open` stuck at 1) cannot change an output, so no test can catch them. `tests/formal/prove.sh` (in CI) proves the first equivalent on the sync window, with a reply's pointer and slot compared under valid (in every cycle they differ, frame 138). The second is proved only on a window of eight entries and under the assumption that no query reaches a lane between an exact start and its next clear; without the assumption the miter fails in frame 6. A bench monitor saw 81 exact starts on lane 3 and no such query over the twelve runs, but the assumption is not proved at the top. Mutant 2 (rtl/infl_lane_ctrl.sv line 370, `phase == P_IDLE` stuck at 1, so `head` follows `alloc_ptr` in every cycle) is new with the fix of f283d7e, which took `head` out of the drain and limit compares. `head` now reaches the resolver only as `res_head`, which the resolver reads for a chunk that started exactly, a few cycles after the start and before the lane can have allocated a token, and for an empty job while the lane is idle, where `head` equals `alloc_ptr` anyway. This is argued, not proved, and no test catches the mutant.
 - The lane's mutants check passes with 28 of 30 caught and 17 of 20 control mutants. Mutant 7 (entry 64's clock gate of the sync window held off) is caught by `dr` job 22, whose overrun links at the last entry of a 65-entry window and whose `RESTARTS` is checked exactly. Five survivors remain. The current draw numbers the token and decode survivors 21 and 26, where earlier runs gave 20 and 25. We found no way for mutants 21, 26, 99 and 105 to change the top's data or registers, so no test at the top's ports catches them. The reasons below are argued, not proved.
   - Mutant 21 (rtl/infl_lane_token.sv line 229, `alloc_ptr` reset to 128) writes 128 stale tokens after a reset and moves the lane's pointers by 128. The stitcher loads `tok_free` from `tok_wr_ptr` at every job start, so the offset only renames the token slots. If a job's `START` were taken within 128 cycles of the reset, a lane would have fewer free slots until the stitcher first reads there, but never fewer than 128 and its write queue. A guessed chunk then still fills its 128-entry window before it stalls, and only the timing changes.
   - Mutant 26 (rtl/infl_lane_decode.sv line 397) keeps a chunk restarted at its own end from querying its first overrun symbol, so the link moves one entry on. The restart point is the next chunk's first bit, where that chunk's guess starts too, so the overrun and the window hold the same symbols and both links commit the same bytes. The window stops after entry 0 only at an end-of-block, an error or the end of the data, and the overrun then ends the job at the same place.
   - Mutant 99 (rtl/infl_lane_sync.sv line 144) answers a query every three cycles instead of two. A reply depends only on the window's entries, which are recorded in order, so the mutant changes when replies come and not what they say. In the RTL an overrun already runs at one symbol every three cycles, held by its limit of five queries in flight (2.99 cycles a symbol on the `overrun` job, held 38% of the time), whereas the interface and `model/timing.py` count two. The mutant adds up to 9% to a job's `JOB_CYCLES` at full rate (25,171 to 27,360 cycles on the `overrun` job, and 3.572 to 3.563 bytes per cycle on `sustained`). No document states a job's cycles closely enough to tell the two apart.
   - Mutant 105 (rtl/infl_lane_sync.sv line 153) keeps the window's query queue across a start or flush. Kept queries could matter only at the start of a guessed chunk, and a lane starts one only after its last chunk has been committed. By then its window is closed, and a closed window answers a query every two cycles. At a restart or flush the window is closed, so a kept query is answered as a miss, which the resolver drops (the overrun's tag has changed) or the overrun lane ignores (it has decided). A monitor on the four sync windows found the queue empty at every clear over the twelve runs.
   - Mutant 96 (`window_open` always high) is the top's mutant 97, proved by `tests/formal/prove.sh` only at depth 8 and under an assumption. Each of the five changes the lane's ports, and sign-off's own proof finds a difference at the lane for 21, 96 and 105.
+- An overrun decodes about one symbol every three cycles, where the requirements ask each lane for one symbol every two cycles. A bench monitor on the `overrun` job (run once, not kept in the repository) read 2.99 cycles a symbol, with the overrun lane held 38% of the time at its limit of five window queries in flight, which is shorter than a query's round trip through the resolver and the next lane's window. The job takes 25,171 cycles against the 17,566 of the model's cycle estimate (`model/timing.py` counts two cycles a symbol). Sustained throughput, where overruns are a few symbols long, stays at 3.57 bytes per cycle. The RTL is unchanged for this so far; the likely mend is a credit count that covers the round trip.
 - Sign-off's power for the top reads 150.2 mW (r18) against 76.0 mW in r15, which was not traced.
 - The bench's runs take about 67 s together on a loaded machine, over the 40 s that sign-off asks for (a note, not a failure).
 
