@@ -201,6 +201,133 @@ if {$level eq "infl"} {
     split_long_leaves 40.0
 }
 
+# Builder's delay buffers and SRAM feeds against the top's median
+# The builder balances its gate tree before the gates go back to their placed
+# sites, so its delay buffers leave the stitcher's gated registers late and the
+# SRAMs on their single feeds early. We apply the ECO's rule here too: a delay
+# buffer goes where every sink below it is later than the median by more than
+# its own delay, and an early SRAM gets delay buffers ahead of its feed.
+proc tree_arrival {pin} {
+    dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+        lassign $key clock corner edge
+        if {$clock eq "clk" && $corner eq "slow" && $edge eq "rise"} { return [expr {$time * 1e12}] }
+    }
+    return ""
+}
+
+proc tree_top_arrivals {} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$inst getMaster] getName] eq "infl_lane"} continue
+        set time [tree_arrival $pin]
+        if {$time ne ""} { dict set arrivals [$inst getName] $time }
+    }
+    return $arrivals
+}
+
+proc tree_sinks_below {inst} {
+    set found {}
+    set work [list $inst]
+    while {[llength $work]} {
+        set cell [lindex $work 0]
+        set work [lrange $work 1 end]
+        foreach name {Y GCLK} {
+            set out [$cell findITerm $name]
+            if {$out eq "NULL" || [$out getNet] eq "NULL"} continue
+            foreach iterm [[$out getNet] getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                if {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]]} {
+                    lappend work $load
+                } else {
+                    lappend found [$load getName]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+if {$level eq "infl"} {
+    estimate_parasitics -placement
+    set arrivals [tree_top_arrivals]
+    set times [lsort -real [dict values $arrivals]]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    puts [format "tree balance: %d top sinks %.1f to %.1f ps, median %.1f at slow" \
+        [llength $times] [lindex $times 0] [lindex $times end] $median]
+
+    set delay_buffers {}
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_*_clk [$inst getName]]} continue
+        lappend delay_buffers [list [tree_arrival [get_pins [$inst getName]/A]] $inst]
+    }
+    set saved {}
+    set removed {}
+    foreach entry [lsort -real -index 0 $delay_buffers] {
+        set inst [lindex $entry 1]
+        set name [$inst getName]
+        set delay [expr {[tree_arrival [get_pins $name/Y]] - [tree_arrival [get_pins $name/A]]}]
+        # Dummy loads of the builder have no arrival of their own
+        set sinks [lmap sink [tree_sinks_below $inst] { if {![dict exists $arrivals $sink]} continue; set sink }]
+        if {![llength $sinks]} continue
+        set earliest 1e9
+        foreach sink $sinks {
+            set time [expr {[dict get $arrivals $sink] - ([dict exists $saved $sink] ? [dict get $saved $sink] : 0.0)}]
+            set earliest [expr {min($earliest, $time)}]
+        }
+        if {$earliest - $median < $delay} continue
+        foreach sink $sinks {
+            dict set saved $sink [expr {([dict exists $saved $sink] ? [dict get $saved $sink] : 0.0) + $delay}]
+        }
+        lappend removed $name
+    }
+    foreach name $removed {
+        set inst [$block findInst $name]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    puts "tree balance: [llength $removed] of [llength $delay_buffers] builder delay buffers out ($removed)"
+
+    # SRAMs, in rounds, since each buffer's delay depends on its wire
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set arrivals [tree_top_arrivals]
+        set added 0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![string match clkbuf_sram_* $name] || [string match *_feed $name]} continue
+            set sram [lindex [tree_sinks_below $inst] 0]
+            set count [expr {int(($median - [dict get $arrivals $sram]) / 20.0)}]
+            if {$count < 1} continue
+            # Ahead of the feed, or of the buffer itself where it hangs on a leaf net
+            set head $inst
+            foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [string match *_feed [[$iterm getInst] getName]]} { set head [$iterm getInst] }
+            }
+            puts [format "tree balance: %s at %.1f ps, %d delay buffers ahead of %s" \
+                $sram [dict get $arrivals $sram] $count [$head getName]]
+            for {set k 0} {$k < $count} {incr k} {
+                delay_before $head
+            }
+            incr added $count
+        }
+        if {!$added} break
+    }
+    global_connect
+    estimate_parasitics -placement
+    set times [lsort -real [dict values [tree_top_arrivals]]]
+    puts [format "tree balance: %d top sinks now %.1f to %.1f ps at slow" [llength $times] [lindex $times 0] [lindex $times end]]
+}
+
 # One tie cell for each load at the top
 # Synthesis left one TIELO for the constant table bits of all four lanes, a
 # net of some 450 um with 1.16 ns of slew (r15); the resizer leaves tie nets
