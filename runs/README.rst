@@ -288,5 +288,25 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - -
      - 0
      - 53.3%
+   * - r20
+     - lane
+     - RTL f283d7e, flow 8f3b62b (same flow as r19)
+     - rebuilt from synthesis on the fixed control: route (seven passes), finish, ECO (five passes), GDS, views, full signoff run: PASS
+     - +32.1 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 53.3%
+   * - r20
+     - top
+     - RTL f283d7e, flow 8f3b62b and 578a0ca
+     - placement on the lane's finish views, then tree stage and global route by hand from one placement, committed scripts against the tree-stage change of 578a0ca
+     - -154.7 (578a0ca, after repair); -404.5 against -234.7 before repair
+     - -
+     - -8.7 fast (578a0ca)
+     - 0
+     - -
+     - 49.3% at placement
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r11 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r19), ``infl_place.png`` the placed top of r16, with the corridor under the lanes, and ``infl_route.png`` the top's GDS after its ECO stage (r18).
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r20 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r20), ``infl_place.png`` the placed top of r16, with the corridor under the lanes, and ``infl_route.png`` the top's GDS after its ECO stage (r18).

@@ -6,7 +6,7 @@ Llobregat-INFL is a four-lane speculative Deflate decoder for a storage offload 
 
 ![Lane, finished GDS](runs/infl_lane_route.png)
 
-The design is **not signed off**. The RTL is frozen at commit 10cb2c9. The lane is **signed off**: after its ECO stage, which finished in its fifth attempt, its full `signoff run` (r19) is SIGNOFF PASS with 28 checks passed. The top was rebuilt from synthesis in a second pass (r16) and went through its ECO stage on the routed layout (r18): the clock tree mended, ports buffered, slew and hold repaired, rerouted with no violations, GDS. Its full `signoff run` on r18 is SIGNOFF OPEN: 25 checks pass (drc, lvs, routing, macros, crossings and rtl among them), and slack, clocks, electrical and levels miss. Every miss is a row in `signoff/pending`. Figures below name their run and commit; the r18 figures come from the layout of r16 after the ECO stage of commit c783d33. Records are in `runs/`.
+The design is **not signed off**. The RTL was frozen at commit 10cb2c9, and has changed once since, for a failing test: f283d7e mends the lane's drain and limit compares, which hung the lane when a restarted pass ran past 512 tokens (the `overrun` suite, design review row T1). The lane is **signed off** on that RTL: rebuilt from synthesis through its ECO stage, its full `signoff run` (r20, commit 8f3b62b) is SIGNOFF PASS with 28 checks passed. The top was rebuilt from synthesis in a second pass (r16) and went through its ECO stage on the routed layout (r18): the clock tree mended, ports buffered, slew and hold repaired, rerouted with no violations, GDS. Its full `signoff run` on r18 is SIGNOFF OPEN: 25 checks pass (drc, lvs, routing, macros, crossings and rtl among them), and slack, clocks, electrical and levels miss. The top's layout is still r18's, built with the lane before the fix, and it has not been rebuilt on the new lane. Every miss is a row in `signoff/pending`. Figures below name their run and commit; the r18 figures come from the layout of r16 after the ECO stage of commit c783d33, and the lane's from r20. Records are in `runs/`.
 
 ## Targets and results
 
@@ -14,35 +14,35 @@ Timing before the clock tree uses ideal clocks. Top figures rest on the lane's f
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +67.4 ps; top: sign-off setup -181.0 ps (355 endpoints, 14.9 ns in all; a stitcher flop to a history SRAM clocked 110 ps ahead of the registers' median), the same as the ECO's own report | lane r19, 1aaae5a; top r18, c783d33 |
-| Hold, every corner | no negative slack | lane: sign-off hold slack +7.8 ps; top: slow passes, -11.9 ps typical (1 endpoint), -20.3 ps fast (10 endpoints); flat over both netlists -20.3 ps fast | lane r19, 1aaae5a; top r18, c783d33; check-flat-timing on r18 |
-| Sustained throughput | at least 3.2 bytes per cycle | 3.57 | bench `+test=sustained`, r14 |
-| Peak-power run | under 50,000 cycles | 34,583 cycles | bench `+test=peak`, r14 |
-| Lane size, sync depth 64 to 128 | nearest 22,000 cells | 19,036 logic cells at depth 128 (20,276 cells by sign-off's count) | r01, d8615f1; r14 |
+| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +32.1 ps; top: sign-off setup -181.0 ps (355 endpoints, 14.9 ns in all; a stitcher flop to a history SRAM clocked 110 ps ahead of the registers' median), the same as the ECO's own report | lane r20, 8f3b62b; top r18, c783d33 |
+| Hold, every corner | no negative slack | lane: sign-off hold slack +6.7 ps; top: slow passes, -11.9 ps typical (1 endpoint), -20.3 ps fast (10 endpoints); flat over both netlists -20.3 ps fast | lane r20, 8f3b62b; top r18, c783d33; check-flat-timing on r18 |
+| Sustained throughput | at least 3.2 bytes per cycle | 3.5721 | bench `+test=sustained` in the lane's sign-off, r20 (3.57 in r14) |
+| Peak-power run | under 50,000 cycles | 34,583 cycles | bench `+test=peak` in the lane's sign-off, r20 |
+| Lane size, sync depth 64 to 128 | nearest 22,000 cells | 18,846 logic cells at depth 128 (20,234 cells by sign-off's count); 19,036 before f283d7e | r20, 8f3b62b |
 | Top's own logic | at most 48,000 logic cells (1.5 x 32,000) | 43,106 | r04, 11f18a5 |
-| Lane utilization, near-square | 54% routed | 53.19% (cells, taps and macros over the core), outline 112.27 x 112.32 um | check-outline on r14 |
+| Lane utilization, near-square | 54% routed | 53.19% (cells, taps and macros over the core), outline 112.27 x 112.32 um; 53.3% after the ECO of r20 (flow's report) | check-outline on r14; r20 |
 | Channels between lanes | at most 12 um, power only | 9.99, 10.13 and 9.99 um, no instance in them | check-outline on r18 |
 | SLVT share | at most 25% of cells | 0.82% over the hierarchy (lane 0.23%, top's own 1.80%) | check-slvt on r14 and r18 |
 | Scan chains flush in shift mode | all 21 | 21 of 21 on the final netlists, longest 2,191 flops | check-scan-flush on r14 and r18 |
-| Coverage, lines and branches | 90% | 100% at both levels, with reasoned exclusions | r19 (lane), r16 (top) |
+| Coverage, lines and branches | 90% | 100% at both levels, with reasoned exclusions | `signoff run --only coverage` on f283d7e, both levels; r20 (lane) |
 | Mutants | 85% caught, 70% of the control draw | lane 28 of 30 (93.3%), control 17 of 20; top 28 of 30 (93.3%, one more proved equivalent by sign-off), control 19 of 20; three survivors, two of them shown equivalent on the sync window by our own miters (one only at depth 8, under an assumption) | `signoff run --only mutants` on f283d7e, both levels; `tests/formal/prove.sh` |
 | Clock insertion, skew (flat) | 600 ps, 100 ps | flat over 31,705 sinks: insertion 611.3 ps slow, 478.9 typical, 412.2 fast; skew 157.3, 122.2, 110.4 ps (r16: 748.4 ps, 279.1 ps at slow). Lanes 528.9 to 611.3 ps at slow, the top's own sinks 454.0 to 584.5 ps | check-clock-tree on r18 and r14's sign-off runs |
-| Clock-pin slew, typical | 60 ps | lane 16.5 ps; top: sign-off 142.5 ps on 4 of 8,829 pins (worst u_bankport.read_data[416]) | r13; r18, c783d33 |
+| Clock-pin slew, typical | 60 ps | lane 42.8 ps (sign-off, SPEF read back); top: sign-off 142.5 ps on 4 of 8,829 pins (worst u_bankport.read_data[416]) | lane r20, 8f3b62b; top r18, c783d33 |
 | Port skew (sign-off), slow | 62.5 ps | top: 51.7 ps (146.8 ps in r16) | r18, c783d33 |
-| Static IR drop at 1.25 x peak power | 3% per rail | VSS 2.540% (top 1.611% plus lane 0.421%, times 1.25), VDD 2.483%, with r14's lane; the lane's own drop after its ECO is 0.379% VSS and 0.389% VDD, within its 0.4% share | check-ir-budget on r14 and r18; lane sign-off r19 |
-| DRC, LVS | clean | lane: drc 3 of 3, lvs 7 of 7 passed; top: drc 3 of 3, lvs 7 of 7 passed | lane r19, 1aaae5a; top r18, c783d33 |
+| Static IR drop at 1.25 x peak power | 3% per rail | VSS 2.540% (top 1.611% plus lane 0.421%, times 1.25), VDD 2.483%, with r14's lane; the lane's own drop after its ECO is 0.376% VSS and 0.386% VDD (r20), within its 0.4% share | check-ir-budget on r14 and r18; lane sign-off r20 |
+| DRC, LVS | clean | lane: drc 3 of 3, lvs 7 of 7 passed; top: drc 3 of 3, lvs 7 of 7 passed | lane r20, 8f3b62b; top r18, c783d33 |
 
 ## Closed and open
 
-Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, and R4 for the clock change of r16); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9; the testbench, whose twelve runs pass (sustained 3.57 bytes per cycle); mutants at both levels (lane 27 of 30, r14); gate-level runs of both levels (24 of 24 each); equivalence and the register check of both netlists against their RTL (the lane's distance-base ROM register listed as retimed, r14; the top synthesized with `-nordff`, r16); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order, with every synchronizer's second stage after its first (r08, r16); the top's trunk, balanced branches and tap, with one buffer under each lane's clock pin (r09, r16); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations, finished to GDS, through its ECO stage (66 port buffers, slew, hold, the dist-table SRAM's clock buffer on a strap) and signed off, SIGNOFF PASS (r19); the top's corridor floorplan (r12); the top routed with no violations, finished to GDS and through a full sign-off run in which rtl, crossings, macros, routing, drc and lvs pass (r16); the top's ECO stage on its routed layout, rerouted clean, with its ports buffered and its port skew within the limit (r18); timing of the views and of the flow's reports on the SPEF read back for each corner, equal to sign-off's (r18); CI.
+Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, R4 for the clock change of r16, and T1 from the `overrun` suite); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9 and changed once since for a failing test (f283d7e); the testbench, whose twelve runs pass, the `overrun` suite among them (sustained 3.57 bytes per cycle); mutants at both levels (lane 28 of 30 and top 28 of 30 on f283d7e); gate-level runs of both levels (24 of 24 each); equivalence and the register check of both netlists against their RTL (the lane's distance-base ROM register listed as retimed, r14; the top synthesized with `-nordff`, r16); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order, with every synchronizer's second stage after its first (r08, r16); the top's trunk, balanced branches and tap, with one buffer under each lane's clock pin (r09, r16); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations, finished to GDS, through its ECO stage (66 port buffers, slew, hold, the dist-table SRAM's clock buffer on a strap) and signed off (r19), then rebuilt from synthesis on the RTL of f283d7e and signed off again, SIGNOFF PASS (r20); the top's corridor floorplan (r12); the top routed with no violations, finished to GDS and through a full sign-off run in which rtl, crossings, macros, routing, drc and lvs pass (r16); the top's ECO stage on its routed layout, rerouted clean, with its ports buffered and its port skew within the limit (r18); timing of the views and of the flow's reports on the SPEF read back for each corner, equal to sign-off's (r18); CI.
 
 Open:
 
-- The top's timing after its ECO (r18, sign-off): setup -181.0 ps at slow on 355 endpoints, the worst a stitcher flop to a history SRAM that the tree change clocks about 110 ps ahead of the registers' median, and the stitcher's `pos_add` paths; hold -11.9 ps typical and -20.3 ps fast on 10 stitcher endpoints; 63 slews over 0.32 ns at slow (worst 0.404 ns, 48 of them one stitcher net); four clock pins at 142.5 ps against 60 ps at typical. Levels: the lane's own run is OPEN. The top's ECO does not repair setup.
-- The clock tree, flat (check-clock-tree, r18): insertion 611.3 ps at slow against 600, skew 157.3, 122.2 and 110.4 ps against 100. The ECO took out 12 delay buffers (the builder's ahead of the stitcher's gated registers, and three ahead of the lanes) and fed each SRAM's clock buffer from one level up; the SRAMs are now the earliest sinks (454.0 ps), and the tree stage itself still builds the late gated trees, so a rebuild of the top needs the same rule at its tree stage.
+- The top's timing after its ECO (r18, sign-off): setup -181.0 ps at slow on 355 endpoints, the worst a stitcher flop to a history SRAM that the tree change clocks about 110 ps ahead of the registers' median, and the stitcher's `pos_add` paths; hold -11.9 ps typical and -20.3 ps fast on 10 stitcher endpoints; 63 slews over 0.32 ns at slow (worst 0.404 ns, 48 of them one stitcher net); four clock pins at 142.5 ps against 60 ps at typical. The top's ECO does not repair setup. The top has not been rebuilt on the lane of r20, so these figures rest on the lane before the fix.
+- The clock tree, flat (check-clock-tree, r18): insertion 611.3 ps at slow against 600, skew 157.3, 122.2 and 110.4 ps against 100. The ECO took out 12 delay buffers (the builder's ahead of the stitcher's gated registers, and three ahead of the lanes) and fed each SRAM's clock buffer from one level up; the SRAMs are now the earliest sinks (454.0 ps). The tree stage now applies the same rule on placement estimates (578a0ca, judged at global route in r20: skew at slow 228.3 ps against 488.5 ps before repair, 162.5 ps after). The targets need more than that (r20): the lane's own spread is 70 ps at slow (the sync window's entry gates late, the fetch slots early), the lanes' pins are reached at about 430 ps at slow where about 350 ps would leave room under 600 ps, and the top's own tree must then fit inside the lanes' window.
 - Own final-layout checks on r14's and r18's sign-off runs: check-flat-timing fails (setup -181.0 ps, hold -20.3 ps flat) and check-clock-tree fails (above); check-outline, check-slvt, check-scan-flush, check-clock-slew (no SDC limits clock-path slew), the four-state check on the final netlists and check-ir-budget (VSS 2.540% at 1.25 times peak, VDD 2.483%) pass. Both failures are rows in `signoff/pending`.
-- `make signoff` and `make views` have not been run from a clean checkout; the top's databases in the build folder come from r16's route and r18's ECO, run stage by stage.
-- The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 19,036 logic cells against 22,000 at the largest allowed sync depth.
+- `make signoff` and `make views` have not been run from a clean checkout. The lane's layout of r20 was built by `make lane` on an empty build folder; the top's of r18 came from r16's route and r18's ECO, run stage by stage, and is no longer in the build folder.
+- The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 18,846 logic cells (r20) against 22,000 at the largest allowed sync depth.
 - Icarus 13 cannot read the stitcher's variable indices into packed arrays, so the four-state X check runs on the synthesized netlists rather than the RTL.
 - The top's mutants check passes, and sign-off notes three survivors. Mutant 25 (rtl/infl_lane_sync.sv line 82, `record` stuck at 1 in one entry's gate enable) and mutant 97 (rtl/infl_lane.sv line 314, `window_open` stuck at 1) cannot change an output, so no test can catch them. `tests/formal/prove.sh` (in CI) proves the first equivalent on the sync window, with a reply's pointer and slot compared under valid (in every cycle they differ, frame 138). The second is proved only on a window of eight entries and under the assumption that no query reaches a lane between an exact start and its next clear; without the assumption the miter fails in frame 6. A bench monitor saw 81 exact starts on lane 3 and no such query over the twelve runs, but the assumption is not proved at the top. Mutant 2 (rtl/infl_lane_ctrl.sv line 370, `phase == P_IDLE` stuck at 1, so `head` follows `alloc_ptr` in every cycle) is new with the fix of f283d7e, which took `head` out of the drain and limit compares. `head` now reaches the resolver only as `res_head`, which the resolver reads for a chunk that started exactly, a few cycles after the start and before the lane can have allocated a token, and for an empty job while the lane is idle, where `head` equals `alloc_ptr` anyway. This is argued, not proved, and no test catches the mutant.
 - The lane's mutants check passes with 28 of 30 caught and 17 of 20 control mutants. Mutant 7 (entry 64's clock gate of the sync window held off) is caught by `dr` job 22, whose overrun links at the last entry of a 65-entry window and whose `RESTARTS` is checked exactly. Five survivors remain. The current draw numbers the token and decode survivors 21 and 26, where earlier runs gave 20 and 25. We found no way for mutants 21, 26, 99 and 105 to change the top's data or registers, so no test at the top's ports catches them. The reasons below are argued, not proved.
@@ -53,7 +53,7 @@ Open:
   - Mutant 96 (`window_open` always high) is the top's mutant 97, proved by `tests/formal/prove.sh` only at depth 8 and under an assumption. Each of the five changes the lane's ports, and sign-off's own proof finds a difference at the lane for 21, 96 and 105.
 - An overrun decodes about one symbol every three cycles, where the requirements ask each lane for one symbol every two cycles. A bench monitor on the `overrun` job (run once, not kept in the repository) read 2.99 cycles a symbol, with the overrun lane held 38% of the time at its limit of five window queries in flight, which is shorter than a query's round trip through the resolver and the next lane's window. The job takes 25,171 cycles against the 17,566 of the model's cycle estimate (`model/timing.py` counts two cycles a symbol). Sustained throughput, where overruns are a few symbols long, stays at 3.57 bytes per cycle. The RTL is unchanged for this so far; the likely mend is a credit count that covers the round trip.
 - Sign-off's power for the top reads 150.2 mW (r18) against 76.0 mW in r15, which was not traced.
-- The bench's runs take about 67 s together on a loaded machine, over the 40 s that sign-off asks for (a note, not a failure).
+- The bench's runs take 47 to 78 s together, depending on the machine's load, over the 40 s that sign-off asks for (a note, not a failure).
 
 ## Layout of the repository
 
