@@ -558,6 +558,8 @@ Change on the finished layout (r18): timing of the flow and of the lane's views 
 
 Second ECO round at the top: the first round fed the SRAMs one level up, and on its extracted wires they arrived 30 to 70 ps before the registers' median at slow. The history SRAMs' address paths then missed by up to 181 ps while the paths they launch had up to 324 ps in hand. The second round delays an SRAM's clock with delay cells ahead of its clock buffer, by what its inputs need plus 20 ps, but never past the point where both sides have equal slack and never past the latest register. For example, history SRAM 1 (inputs -181.0 ps, outputs +292.0 ps, clock at 476.8 ps) is limited by the latest register at 584.5 ps and gets 107.7 ps. Its input hold at fast (78.7 ps before) pays for that, and hold repair restores what is needed. The round then repairs setup by sizing on the SPEF, gives each group of clock sinks that sits about 23 um from its leaf buffer (over 60 ps of slew at slow) its own copy of that buffer, and repairs hold and slew again.
 
+Tree stage at the top (r20): the builder's delay buffers are taken out at the tree stage by the same rule, on placement estimates, and an SRAM more than 20 ps before the median gets delay buffers ahead of its feed. From one placement, read at global route before repair, this brought the skew at slow from 488.5 to 228.3 ps and setup from -404.5 to -234.7 ps. The flat limits need more. The lane's own spread is 70 ps at slow, between the sync window's entry gates (late) and the fetch slots' gates (early). The lanes' pins are reached at about 430 ps at slow through ten buffers, so insertion stays under 600 ps only if that comes down to about 350 ps or the lane's own tree gets shorter.
+
 Power grid and IR drop
 ----------------------
 
