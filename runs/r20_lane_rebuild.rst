@@ -84,7 +84,7 @@ The top was not rebuilt on the new lane in this run. Its floorplan, power grid a
 
 The trunk and the lanes. In the first reading, from the port in the southwest corner, the clock passes five trunk buffers to the split under the lane row (260 ps at slow), then the split, the east or west buffer and each lane's own buffer, and reaches the lanes' pins at 425.7 to 430.6 ps. The lane's own tree adds 163.9 to 249.7 ps (its finish-stage views), so the lanes' sinks alone span about 590 to 680 ps. Each buffer costs 27 to 44 ps and each 100 to 120 um of trunk wire 20 to 40 ps.
 
-The lane's own spread. On the lane's finished layout with its SPEF read back, the 5,734 sinks arrive at 218.7 to 289.0 ps at slow, median 247.8 ps. The late end is the sync window's gated entries (``g_entry[*].entry_clk``, up to 289.0 ps), and the early end is the fetch unit's slot gates (``g_slot[*].slot_clk``, from 218.7 ps). Every other group lies between 230 and 257 ps, so most of the lane's 70 ps comes from two families of gated subtrees.
+The lane's own spread. On the lane's finished layout with its SPEF read back, the 5,734 sinks arrive at 218.7 to 289.0 ps at slow, median 247.8 ps. The late end is the sync window's gated entries (``g_entry[*].entry_clk``, up to 289.0 ps), and the early end is the fetch unit's slot gates (``g_slot[*].slot_clk``, from 218.7 ps). Every other group lies between 230 and 257 ps, so most of the lane's 70 ps comes from two families of gated subtrees. A late entry's clock passes two of the builder's delay buffers (``delaybuf_10_clk``, ``delaybuf_6_clk``) ahead of its gate, and then a wire of about 50 um from the gate at (60, 87) to its leaf buffer at (38, 60). An early slot's clock passes no delay buffer. The rule of the change below, tried at the lane's tree stage from its placement (by hand, four threads), took out none of the lane's 15 delay buffers, because each of those buffers also feeds gates that are not late. The lane's tree stage and global route repeated the make run's figures exactly at four threads.
 
 The top's own sinks. At global route with estimated lane views, the SRAMs (587.5 to 636.1 ps) and the header's slot gates came first, and the stitcher's gated trees last (686 to 761 ps), behind five to seven ``delaybuf_*`` buffers that the builder adds to balance its gate tree on its own estimates before the gates go back to their placed sites. The five worst setup paths (-159.9 to -162.9 ps) all start at ``tok_data_stitch_q[32]``, launched at 651.8 ps and captured at 535 to 548 ps. The ``-balance_levels`` option of the tree stage does nothing in this OpenROAD (CTS-0132, obsolete), and the builder's latency balancing is on by default.
 
@@ -98,12 +98,21 @@ The change. The ECO's rule for the tree (r18) now also runs at the tree stage, o
       clk skew, slow     488.5 ps                 228.3 ps
       clock-pin slew     384.1 ps                 110.3 ps
     global route, after repair
-      setup, slow        (repair still running)   -154.7 ps
+      setup, slow        (stopped, see below)     -154.7 ps
       hold, fast                                  -8.7 ps
       clk, slow                                   591.7 to 754.3 ps, skew 162.5 ps
       overflow                                    0
 
-The change went into the tree stage after this run. The repair of the run with the committed scripts had not finished when this record was written. The top still misses by a wide margin. Its flat clock targets need three things that no script has yet: the lane's own spread brought well under 70 ps (the sync window's entry gates earlier and the fetch slots later), the lanes' pins reached by about 350 ps at slow rather than 430 ps (a faster trunk, since the path to the far lane cannot be much shorter than its 610 um), and the top's own tree held within the lanes' window. The top's layout and sign-off therefore stay those of r18.
+The run with the committed scripts was stopped in its hold repair, which had found 2,249 endpoints at -248.1 ps and stayed in its first iteration for over an hour.
+
+The change went into the tree stage after this run (578a0ca), and make then ran the top's tree stage and global route with it on eight threads (``make build/infl/groute.odb THREADS=8`` at bcc1ece). Its reports are the same as the trial's, line for line, so the top's tree stage and global route also repeat across thread counts. The top was not taken to detailed route, since its setup at global route is far from met. Its worst path is not mainly a clock fault::
+
+    tok_data_stitch_q[25] (launch clock 616.0 ps) to u_stitcher.outstanding[1] (capture 575.0 ps)
+    data 1,344 ps through 30 cells, three of them wire buffers of 84 to 98 ps     slack -154.7 ps
+
+With equal clocks the path would still miss by about 110 ps. So the stitcher's path from the token data to its outstanding count and its head selects must get shorter, in logic or in placement, and the tree must also get tighter.
+
+The top still misses by a wide margin. Its flat clock targets need three things that no script has yet: the lane's own spread brought well under 70 ps (the sync window's entry gates earlier and the fetch slots later), the lanes' pins reached by about 350 ps at slow rather than 430 ps (a faster trunk, since the path to the far lane cannot be much shorter than its 610 um), and the top's own tree held within the lanes' window. The top's layout and sign-off therefore stay those of r18.
 
 .. image:: infl_lane_route.png
    :width: 480

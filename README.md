@@ -38,7 +38,7 @@ Closed: the specification, interface and integration notes; the design review ta
 
 Open:
 
-- The top's timing after its ECO (r18, sign-off): setup -181.0 ps at slow on 355 endpoints, the worst a stitcher flop to a history SRAM that the tree change clocks about 110 ps ahead of the registers' median, and the stitcher's `pos_add` paths; hold -11.9 ps typical and -20.3 ps fast on 10 stitcher endpoints; 63 slews over 0.32 ns at slow (worst 0.404 ns, 48 of them one stitcher net); four clock pins at 142.5 ps against 60 ps at typical. The top's ECO does not repair setup. The top has not been rebuilt on the lane of r20, so these figures rest on the lane before the fix.
+- The top's timing after its ECO (r18, sign-off): setup -181.0 ps at slow on 355 endpoints, the worst a stitcher flop to a history SRAM that the tree change clocks about 110 ps ahead of the registers' median, and the stitcher's `pos_add` paths; hold -11.9 ps typical and -20.3 ps fast on 10 stitcher endpoints; 63 slews over 0.32 ns at slow (worst 0.404 ns, 48 of them one stitcher net); four clock pins at 142.5 ps against 60 ps at typical. The top's ECO does not repair setup. The top has not been rebuilt on the lane of r20, so these figures rest on the lane before the fix. The top's global route on the lane of r20, with the tree stage of 578a0ca (r20, no detailed route), reads setup -154.7 ps at slow. Its worst path is a 1,344 ps data path from `tok_data_stitch_q` to the stitcher's `outstanding` count, which would miss by about 110 ps even with equal clocks, so the stitcher's logic or placement must give time as well as the tree.
 - The clock tree, flat (check-clock-tree, r18): insertion 611.3 ps at slow against 600, skew 157.3, 122.2 and 110.4 ps against 100. The ECO took out 12 delay buffers (the builder's ahead of the stitcher's gated registers, and three ahead of the lanes) and fed each SRAM's clock buffer from one level up; the SRAMs are now the earliest sinks (454.0 ps). The tree stage now applies the same rule on placement estimates (578a0ca, judged at global route in r20: skew at slow 228.3 ps against 488.5 ps before repair, 162.5 ps after). The targets need more than that (r20): the lane's own spread is 70 ps at slow (the sync window's entry gates late, the fetch slots early), the lanes' pins are reached at about 430 ps at slow where about 350 ps would leave room under 600 ps, and the top's own tree must then fit inside the lanes' window.
 - Own final-layout checks on r14's and r18's sign-off runs: check-flat-timing fails (setup -181.0 ps, hold -20.3 ps flat) and check-clock-tree fails (above); check-outline, check-slvt, check-scan-flush, check-clock-slew (no SDC limits clock-path slew), the four-state check on the final netlists and check-ir-budget (VSS 2.540% at 1.25 times peak, VDD 2.483%) pass. Both failures are rows in `signoff/pending`.
 - `make signoff` and `make views` have not been run from a clean checkout. The lane's layout of r20 was built by `make lane` on an empty build folder; the top's of r18 came from r16's route and r18's ECO, run stage by stage, and is no longer in the build folder.
