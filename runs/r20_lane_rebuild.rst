@@ -32,7 +32,7 @@ The ECO stage repeated r19's course. It added 67 port buffers, 4 slew buffers an
     clk      slow      5734 pins, insertion  218.9 to  292.0 ps, skew  73.1 ps, clock-pin slew  47.6 ps
     clk      typical   5734 pins, insertion  156.0 to  219.5 ps, skew  63.5 ps, clock-pin slew  42.8 ps
 
-The hold repair aims at 10 ps, and the reroute left 6.7 ps at fast. The worst setup path is the same as r19's, ``tok_wr_ptr[2]`` to the token buffer's write data. It has 32.1 ps of slack against 67.4 ps, because the new compares sit on the pointer's cone.
+The hold repair aims at 10 ps, and the reroute left 6.7 ps at fast. The worst setup path is the same as r19's, ``tok_wr_ptr[2]`` to the token buffer's write data. It has 32.1 ps of slack against 67.4 ps. Why it has less was not traced, because the netlist and the placement differ throughout.
 
 Sign-off
 --------
