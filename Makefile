@@ -236,7 +236,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.hash
 		|| (tail -30 $(TOP)/pdn.log; false)
 
 $(TOP)/place.hash: $(TOP)/pdn.odb FORCE
-	@$(HASH) $@ $(TOP)/pdn.odb $(COMMON) flow/place.tcl flow/geometry.tcl flow/scan_stitch.tcl \
+	@$(HASH) $@ $(TOP)/pdn.odb $(COMMON) flow/place.tcl flow/anchor_infl.tcl flow/geometry.tcl flow/scan_stitch.tcl \
 		flow/scan_infl.tcl flow/pins_infl.tcl constraints/infl.func.sdc constraints/infl.flow.sdc scripts/layout_png.py "=$(TOP_DENSITY)"
 
 $(TOP)/place.odb: $(TOP)/place.hash
@@ -255,7 +255,7 @@ $(TOP)/cts.odb: $(TOP)/cts.hash
 	@cat $(TOP)/reports/cts_summary.txt $(TOP)/reports/cts_clock.txt
 
 $(TOP)/groute.hash: $(TOP)/cts.odb FORCE
-	@$(HASH) $@ $(TOP)/cts.odb $(LATE_STAGE) flow/groute.tcl "=$(TOP_HOLD_MARGIN)"
+	@$(HASH) $@ $(TOP)/cts.odb $(LATE_STAGE) flow/groute.tcl flow/vt_swap.tcl "=$(TOP_HOLD_MARGIN)"
 
 $(TOP)/groute.odb: $(TOP)/groute.hash
 	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(EARLY_ENV) \

@@ -40,18 +40,30 @@ estimate_parasitics -global_routing
 stage_reports groute_before_repair
 global_route -start_incremental
 repair_design
-# At the top, setup is left to the tree: on the routed parasitics of the first
-# routable floorplan, repair ran for an hour on 1,011 failing endpoints without
-# finishing a pass, and again for 20 minutes when bounded to 300 iterations.
-# The worst path starts at a history SRAM clocked 200 ps after the register it
-# feeds, which only the tree can mend (r13).
+# At the top, repair_timing on the routed parasitics does not finish: on the
+# first routable floorplan it ran for an hour on 1,011 failing endpoints
+# without finishing a pass, and again for 20 minutes when bounded to 300
+# iterations (r13); on r21's it reported no step in 20 minutes with buffering
+# and 30 minutes with sizing alone. There, cells on the failing paths move to
+# their SLVT twins instead, which keeps every footprint (flow/vt_swap.tcl).
 if {$level ne "infl"} {
     repair_timing -setup -max_passes 200
+} else {
+    source flow/vt_swap.tcl
+    vt_swap_failing 8
 }
 repair_hold 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
 check_placement
+
+# Hold buffers, legalisation and the reroute put some paths back over at the
+# top (-56.7 ps at slow in r21 after the first swap had met setup): a last
+# swap on the final estimates, which moves nothing.
+if {$level eq "infl"} {
+    estimate_parasitics -global_routing
+    vt_swap_failing 8
+}
 
 # Reports
 estimate_parasitics -global_routing

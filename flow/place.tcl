@@ -12,11 +12,19 @@ set_dont_use $dont_use
 
 # Placement without pins, then chains and pins from the cells' places
 global_placement -skip_io -density $::env(DENSITY)
+set anchored {}
+if {[file exists flow/anchor_$level.tcl]} {
+    source flow/anchor_$level.tcl
+    set anchored [anchor_token_registers]
+}
 source flow/scan_$level.tcl
 source flow/pins_$level.tcl
 
 # Timing-driven placement
 global_placement -timing_driven -density $::env(DENSITY)
+if {[llength $anchored]} {
+    release_anchors $anchored
+}
 
 # Electrical and setup repair; SLVT is kept for the paths that need it
 repair_design
