@@ -11,11 +11,12 @@
 # Each round takes the worst path to every failing endpoint and moves each
 # combinational cell on it from RVT or LVT to SLVT. Flip-flops and the clock
 # network are left alone. The rounds stop when no endpoint fails or nothing is
-# left to swap. On r20's and r21's global routes, before hold repair, this
-# met setup at slow in two to four rounds with about 3,300 to 3,500 cells
-# swapped, which brings the top's own cells to about 7% SLVT (the limit is 25%
-# over the hierarchy). What it cannot mend is a path whose cells are all SLVT
-# already, where the miss is the clock's.
+# left to swap. On r21's global route before hold repair it took setup at
+# slow from -210.2 to +0.1 ps in four rounds with 3,253 cells swapped, and on
+# r20's finished global route from -154.7 to -24.0 ps with 3,189; either way
+# about 7% of the top's own cells end in SLVT (the limit is 25% over the
+# hierarchy). What it cannot mend is a path whose cells are all SLVT already,
+# where the miss is the clock's.
 
 proc vt_swap_failing {rounds} {
     set block [ord::get_db_block]
