@@ -43,8 +43,8 @@ repair_design
 # At the top, repair_timing on the routed parasitics does not finish: on the
 # first routable floorplan it ran for an hour on 1,011 failing endpoints
 # without finishing a pass, and again for 20 minutes when bounded to 300
-# iterations (r13); on r21's it reported no step in 20 minutes with buffering
-# and 30 minutes with sizing alone. There, cells on the failing paths move to
+# iterations (r13); on r21's it reported no step in 16 minutes with buffering
+# and 21 minutes with sizing alone. There, cells on the failing paths move to
 # their SLVT twins instead, which keeps every footprint (flow/vt_swap.tcl).
 if {$level ne "infl"} {
     repair_timing -setup -max_passes 200

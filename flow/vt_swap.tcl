@@ -3,10 +3,11 @@
 # At the top, global-route parasitics read setup about 200 ps worse than the
 # placement estimates that the tree stage repairs against: 892 endpoints
 # failed at slow after the tree stage had met timing (r21). repair_timing on
-# the routed estimates reroutes every net that it touches and did not report
-# its first step within 20 minutes, with buffering (r13, r21) or with sizing
-# alone (r21). A cell's SLVT twin has the same footprint and pins, so swapping
-# it moves nothing and leaves the global route as it is.
+# the routed estimates, with the global route open for incremental changes,
+# reported no step in 16 minutes with buffering and in 21 minutes with sizing
+# alone before it was stopped (r21; r13 ran an hour). A cell's SLVT twin has
+# the same footprint and pins, so swapping it moves nothing and leaves the
+# global route as it is.
 #
 # Each round takes the worst path to every failing endpoint and moves each
 # combinational cell on it from RVT or LVT to SLVT. Flip-flops and the clock
