@@ -308,5 +308,25 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - -
      - 49.3% at placement
+   * - r21
+     - top
+     - RTL f283d7e, flow 4439210 (placement and tree), groute of ddfe542
+     - trial: token registers held at their bus ends through placement, then the committed tree stage and global route
+     - -210.2 (-212.4 before repair)
+     - -40,132
+     - -10.6 fast
+     - 0
+     - -
+     - 49.6%
+   * - r21
+     - top
+     - RTL f283d7e, flow 6e7beeb (make top, 12 threads, from global route)
+     - global route with the SLVT swap on failing paths (3,253 cells, then 196), detailed route (six passes, 1 h 01 min), finish
+     - -36.2 (global route); -2.8 (finish, SPEF read back)
+     - -1,167 (global route); -2.8 (finish)
+     - -7.8 fast (global route); -46.4 slow, -38.1 fast (finish)
+     - 0
+     - 0
+     - 49.6%
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r20 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r20), ``infl_place.png`` the placed top of r16, with the corridor under the lanes, and ``infl_route.png`` the top's GDS after its ECO stage (r18).
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r20 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r20), ``infl_place.png`` the placed top of r21, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS after its finish stage (r21, before its ECO stage).

@@ -1,0 +1,126 @@
+Top rebuilt on the lane of r20: placement, tree, global route and detailed route
+================================================================================
+
+The top's layout and sign-off were still r18's, built on the lane before the fix of f283d7e. r20 took the top through global route on the new lane (setup -154.7 ps at slow) and stopped there. This run reads why the top missed so far at global route, mends what the reports point at, and takes the top on from its placement with the committed scripts.
+
+The lane is r20's (signed off, views of its finish stage for the top's stages up to detailed route, as the Makefile gives them). The top's synthesis, floorplan and grid are r20's (same RTL and scripts).
+
+What the global route of r20 showed
+-----------------------------------
+
+Failing endpoints at slow, read from r20's global-route database on placement estimates by a one-off STA script (not kept in the repository), grouped by start and end register::
+
+    198  u_header.table_dist -> u_header.g_cursor
+     62  u_header.cl_code -> u_header.bits          (and 150 more from cl_code)
+     24  tok_data_stitch_q -> u_stitcher.head_entry_select   (and 40 more into the stitcher)
+     18  u_stitcher.chunk_pointer -> tok_free
+      7  u_resolver.gen -> u_resolver.commit_chunk
+
+- The header's paths are clock paths: on the worst of them the launching register is clocked 160 to 220 ps after the capturing one, and the data itself fits.
+- The worst path of r20 (-154.7 ps) starts at ``tok_data_stitch_q[25]``, the stitcher-side token register of lane 0. The placer had put it at x = 118 um, beside lane 0 and next to its lane-side twin, so the 230 um to the stitcher's arrival logic (x = 336 um) fell into the stitcher's cycle: a BUFx10, a BUFx16f (98 ps) and an inverter (80 ps) on that wire. All four lanes' registers sat this way, both stages in one row under the corridor (lane 0: lane side x 99 to 270, stitcher side x 107 to 354).
+- Global-route parasitics read 80 to 200 ps worse than the placement estimates that the tree stage repairs against. The groute stage at the top did not repair setup.
+- Clock at global route, sink by sink (a one-off script on a fresh global route of r20's tree; not kept): the latest sinks are the stitcher's output queue, behind its clock gates (``g_queue``), up to 1,021 ps with 430 ps of clock-pin slew on a net of six sinks. The leaf buffers stand at x = 317 um and their sinks at x = 288 um, about 30 um apart, but the net's route guides add up to about 300 um: the global router takes these nets round the crowded area above history SRAMs 0 and 1. Eleven of the queue's leaf nets read 130 to 430 ps of slew this way. This run does not mend it.
+
+Placement: the token registers at their ends
+--------------------------------------------
+
+``flow/anchor_infl.tcl`` (commit 4439210) puts each lane-side register at its lane's read data pin, below the corridor, and each stitcher-side register among the cells that it feeds (buffers and inverters looked through), and holds them there through the timing-driven placement. From the same floorplan and grid::
+
+    anchor: 188 lane-side and 188 stitcher-side token registers held
+    lane side, lane 0 to 3:  x 98-112, 220-234, 343-357, 466-479 um; y 195-196 um
+    stitcher side, all four: x 324-366 um, y 185-194 um
+    placed: utilization 49.2%, worst setup slack +0.2 ps   (r20: 49.3%, -1.0 ps)
+
+The tree stage (committed scripts) then gave setup -0.7 ps at slow and a clock of 560.1 to 682.2 ps at slow (skew 122.1 ps; r20 567.5 to 668.4 ps). At global route, with the groute stage of ddfe542, setup was -212.4 ps before repair and -210.2 ps after (r20: -234.7 and -154.7 ps): the token path is gone from the top of the list, but the worst is now another stitcher path, from ``u_stitcher.head_entry_select[12]`` to ``u_stitcher.gather_valid``, with 1,366 ps of data over 36 cells and its launching clock 81 ps after the capturing one. Most of its cells were RVT. The placement change alone did not move the worst slack, and total negative slack went from -43.6 ns to -40.1 ns.
+
+Setup at global route
+---------------------
+
+Two trials of repair_timing on the global-route parasitics, with the global route open for incremental changes as the groute stage has it, were stopped: with buffering, from r20's tree, it reported no step in 16 minutes; with sizing alone (the ECO's settings), from this run's tree, none in 21 minutes. In r13 it ran an hour without finishing a pass.
+
+``flow/vt_swap.tcl`` instead takes the worst path to each failing endpoint and moves each of its combinational cells from RVT or LVT to its SLVT twin, which has the same footprint and pins, so nothing moves and the global route stands. A first version walked each path's pins past the launching register into the clock tree and swapped clock buffers too; its figures are not used. The corrected version stops at the first register, macro or port. On saved global-route databases, at slow::
+
+    this run's global route, before hold repair:  -210.2 -> -2.9 ps in 4 rounds, 3,303 cells
+    r20's finished global route:                  -154.7 -> -24.0 ps in 4 rounds, 3,189 cells
+
+The groute stage runs the swap at the top before hold repair, and once more on the final estimates after the reroute.
+
+The run by make
+---------------
+
+The place and tree stages above ran on four threads with the scripts of commit 4439210 (checked file by file against the commit). Their databases were put in the build folder and the stage stamps refreshed, and ``make top THREADS=12`` then ran from global route on. The lane's stamps for its place and groute stages were refreshed by hand, since its scripts' effect there is unchanged, and the top's groute stamp once more after two comment-only commits (1b393d0, 6e7beeb).
+
+Global route (12 threads, 15 minutes), from the stage's log::
+
+    vt swap round 1: 892 failing endpoints, 3205 cells to SLVT, worst setup slack -22.4 ps
+    vt swap round 4: 2 failing endpoints, 11 cells to SLVT, worst setup slack 0.1 ps
+    vt swap: 3253 cells to SLVT
+    [INFO RSZ-0046] Found 383 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7 hold buffers.      (worst hold -38.7 ps before, +5.0 ps after, on the estimates of the moment)
+    vt swap round 1: 188 failing endpoints, 114 cells to SLVT, worst setup slack -38.4 ps
+    vt swap round 8: 34 failing endpoints, 12 cells to SLVT, worst setup slack -26.2 ps
+    vt swap: 196 cells to SLVT
+
+The first swap and the hold repair repeat line for line a trial of the same stage on eight threads from the same tree (without the last swap, which came after it). The stage's report, on fresh estimates after the reroute::
+
+    utilization_pct 49.6
+    setup_wns_slow_ps -36.2     setup_tns_slow_ps -1166.6
+    hold_wns_fast_ps -7.8       hold_tns_fast_ps -84.9
+    clk      slow      8773 pins, insertion  578.5 to  764.6 ps, skew 186.1 ps, clock-pin slew  46.2 ps
+    Total         15550484       1736014           11.16%             0 /  0 /  0     (no overflow)
+
+The worst path is the header's ``cl_len[55]`` to ``cl_len[24]``: 1,131 ps of data, launched at 662.9 ps and captured at 529.6 ps. What is left is the tree's. Against r20's global route, setup went from -154.7 to -36.2 ps and total negative slack from -43.6 to -1.2 ns. The top's own cells are 8.2% SLVT (4,342 of 52,734, taps left out); with the lanes, about 3.4% of the hierarchy.
+
+The clock at this global route, sink by sink (the same one-off script on the stage's database, global-route parasitics, slow)::
+
+    lanes' clock pins        425.0 to 428.3 ps   (plus 218.7 to 289.0 ps inside, from the lane's views)
+    top's own 8,769 sinks    578.6 to 764.7 ps, median 628.7, 5% below 601.4, 5% above 687.0
+    latest                   the output queue's gated registers (g_queue[0] to [3]), 732 to 765 ps, 20 to 43 ps of slew
+    earliest                 history SRAM 1's write data registers behind g_window[39]'s gate, 578.6 ps
+
+With the anchored placement, the queue's leaf nets no longer detour (their clock-pin slew is 20 to 43 ps, against 130 to 430 ps in r20's global route), but the queue's gated trees still arrive about 135 ps after the median, through the builder's tree below each gate (its leaf nets are named at the fourth level, clknet_3_*), for 65 registers a gate. For 100 ps of skew over the whole hierarchy, every sink would have to fall within about 617 to 717 ps at slow, the lanes' window; the queue's trees and the header's late launches are the first to mend.
+
+Detailed route and finish
+-------------------------
+
+The detailed route ran on twelve threads from this global route and reached no violations in its sixth pass, in 1 h 01 min (peak 29.4 GB)::
+
+    violations after each pass: 21,234  3,571  2,571  113  1  0
+    Total wire length = 991269 um.     Total number of vias = 645921.
+
+r16's detailed route took seven passes and 1 h 10 min on nine threads, r15's six passes and 1 h 35 min on eight. The finish stage (fill, the lane's final views, SPEF written and read back for each corner, GDS) reads::
+
+    setup_wns_slow_ps -2.8      setup_tns_slow_ps -2.8
+    hold_wns_slow_ps -46.4      hold_wns_typical_ps -39.3      hold_wns_fast_ps -38.1      hold_tns_fast_ps -786.6
+    clk      slow      8773 pins, insertion  482.4 to  682.0 ps, skew 199.6 ps, clock-pin slew  45.1 ps
+    clk      typical   8773 pins, insertion  374.7 to  542.7 ps, skew 168.0 ps, clock-pin slew  37.2 ps
+
+Setup at slow misses on one endpoint, by 2.8 ps, from ``u_header.cl_len`` again: launched at 543.4 ps and captured at 433.6 ps. r16's finished layout had read -172.4 ps on the same reports (the ECO's first report, SPEF read back, r18). Hold misses are clock misses as well. The worst at slow, -46.4 ps, runs from ``u_header.dist_len[83]`` to ``u_stitcher.g_recent[3].value[5]``, behind a clock gate; at fast the stitcher's ``job_skew`` registers miss by about 21 ps into the output queue's late gated registers (``g_queue[3]``). The ECO stage's hold repair comes next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top at global route
+     - r20 (ddfe542)
+     - r21, anchors only (trial)
+     - r21 (make, 6e7beeb)
+   * - Setup at slow
+     - -154.7 ps
+     - -210.2 ps
+     - -36.2 ps
+   * - Total negative slack at slow
+     - -43.6 ns
+     - -40.1 ns
+     - -1.2 ns
+   * - Hold at fast
+     - -8.7 ps
+     - -10.6 ps
+     - -7.8 ps
+   * - Clock at slow
+     - 591.7 to 754.3 ps, skew 162.5 ps
+     - 578.5 to 766.2 ps, skew 187.7 ps
+     - 578.5 to 764.6 ps, skew 186.1 ps
+   * - Overflow
+     - 0
+     - 0
+     - 0
