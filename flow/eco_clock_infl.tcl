@@ -180,13 +180,21 @@ puts "eco clock: [llength $removed] delay buffers out"
 # clock from a new buffer beside the driver of its input net, on that
 # driver's own input. The SRAM keeps the leaves' depth, and the leaf net it
 # hung on keeps its own length.
+# Since 578a0ca the tree stage feeds them so itself, under the same names
+# (clkbuf_sram_*_feed): a buffer already fed by one, and the feeds
+# themselves, are left as they are (the first run of r21 stopped on the name).
 set moved 0
+set fed 0
 foreach inst [$eco_block getInsts] {
-    if {![string match clkbuf_sram_* [$inst getName]]} continue
+    if {![string match clkbuf_sram_* [$inst getName]] || [string match *_feed [$inst getName]]} continue
     set input [[$inst findITerm A] getNet]
     set driver ""
     foreach iterm [$input getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver ne "" && [string match *_feed [$driver getName]]} {
+        incr fed
+        continue
     }
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     set upper [[$driver findITerm A] getNet]
@@ -205,4 +213,4 @@ foreach inst [$eco_block getInsts] {
     [$inst findITerm A] connect $net
     incr moved
 }
-puts "eco clock: $moved SRAM clock buffers fed from one level up"
+puts "eco clock: $moved SRAM clock buffers fed from one level up, $fed fed so by the tree stage"
