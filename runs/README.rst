@@ -320,11 +320,11 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 49.6%
    * - r21
      - top
-     - RTL f283d7e, flow 6e7beeb (make top, 12 threads, from global route)
-     - global route with the SLVT swap on failing paths (3,253 cells, then 196), detailed route (six passes, 1 h 01 min), finish
-     - -36.2 (global route); -2.8 (finish, SPEF read back)
-     - -1,167 (global route); -2.8 (finish)
-     - -7.8 fast (global route); -46.4 slow, -38.1 fast (finish)
+     - RTL f283d7e, flow 6e7beeb, ECO 896fa25 (make top, 12 threads, from global route)
+     - global route with the SLVT swap on failing paths (3,253 cells, then 196), detailed route (six passes, 1 h 01 min), finish, first ECO round (896fa25, rerouted clean in five passes); the second round not finished
+     - -36.2 (global route); -2.8 (finish, SPEF read back); -1.5 (first ECO round)
+     - -1,167 (global route); -2.8 (finish); -1.5 (first ECO round)
+     - -7.8 fast (global route); -46.4 slow, -38.1 fast (finish); -17.6 fast (first ECO round)
      - 0
      - 0
      - 49.6%

@@ -1,5 +1,5 @@
-Top rebuilt on the lane of r20: placement, tree, global route and detailed route
-================================================================================
+Top rebuilt on the lane of r20: placement, tree, routes and the first ECO round
+==============================================================================
 
 The top's layout and sign-off were still r18's, built on the lane before the fix of f283d7e. r20 took the top through global route on the new lane (setup -154.7 ps at slow) and stopped there. This run reads why the top missed so far at global route, mends what the reports point at, and takes the top on from its placement with the committed scripts.
 
@@ -97,6 +97,35 @@ r16's detailed route took seven passes and 1 h 10 min on nine threads, r15's six
 
 Setup at slow misses on one endpoint, by 2.8 ps, from ``u_header.cl_len`` again: launched at 543.4 ps and captured at 433.6 ps. r16's finished layout had read -172.4 ps on the same reports (the ECO's first report, SPEF read back, r18). Hold misses are clock misses as well. The worst at slow, -46.4 ps, runs from ``u_header.dist_len[83]`` to ``u_stitcher.g_recent[3].value[5]``, behind a clock gate; at fast the stitcher's ``job_skew`` registers miss by about 21 ps into the output queue's late gated registers (``g_queue[3]``). The ECO stage's hold repair comes next.
 
+ECO stage
+---------
+
+The first ECO round stopped right after its tree rule had taken out two delay buffers (``delaybuf_9_clk``, 49.8 ps, 484 sinks, the earliest 69.0 ps after the median; ``delaybuf_6_clk``, 19.2 ps)::
+
+    Error: eco.tcl, 11 invalid command name "NULL"
+
+Since 578a0ca the tree stage feeds each SRAM's clock buffer from one level up itself, under the names the ECO gives such feeds (``clkbuf_sram_*_feed``), so the ECO's own feed could not be created. The round now leaves alone a buffer that a feed already drives, and the feeds themselves (896fa25), and ran again::
+
+    eco clock: 2 delay buffers out
+    eco clock: 0 SRAM clock buffers fed from one level up, 8 fed so by the tree stage
+    eco: 25 port buffers
+    [INFO RSZ-0042] Inserted 102 tie TIELOx1_ASAP7_75t_L instances.
+    [INFO RSZ-0038] Inserted 81 buffers in 224 nets.        (slew, on the extracted wires)
+    [INFO RSZ-0038] Inserted 20 buffers in 55 nets.         (slew, on placement estimates)
+    [INFO RSZ-0032] Inserted 358 hold buffers.              (456 endpoints)
+    eco: 9670 nets to reroute
+    violations after each pass: 20,090  1,391  871  19  0
+
+The reroute took 1 h 02 min on twelve threads (peak 35.7 GB), against 1 h 45 min on six for r18's 11,218 nets. The round's report, SPEF read back for each corner::
+
+    setup_wns_slow_ps -1.5      setup_tns_slow_ps -1.5
+    hold_wns_slow_ps -1.3       hold_wns_typical_ps -6.1       hold_wns_fast_ps -17.6      hold_tns_fast_ps -175.4
+    clk      slow      8773 pins, insertion  484.6 to  640.7 ps, skew 156.1 ps, clock-pin slew  45.4 ps
+    clk      typical   8773 pins, insertion  375.3 to  512.3 ps, skew 136.9 ps, clock-pin slew  37.6 ps
+    max slew: 8 pins over 320 ps at slow, the worst 349.3 ps
+
+Setup misses at one endpoint by 1.5 ps (launched at 543.4 ps, captured at 434.2 ps). Hold at fast misses into the output queue's gated registers (``g_partial[4]`` to ``g_queue[3]``, -17.6 ps). The round's own hold repair aimed at 10 ps on the estimates before the reroute. Taking out ``delaybuf_9_clk`` brought the top's own latest sinks from 682.0 to 640.7 ps at slow. The second round (SRAM clocks, setup by sizing, far clock sinks, hold and slew again) started at 03:42 and had not finished when this record was written, so the top has no GDS from its ECO stage and no sign-off in r21. ``make top`` resumes at the ECO stage.
+
 .. list-table::
    :header-rows: 1
 
@@ -124,3 +153,27 @@ Setup at slow misses on one endpoint, by 2.8 ps, from ``u_header.cl_len`` again:
      - 0
      - 0
      - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top on the routed layout, SPEF read back
+     - r16 layout, ECO round 1 of r18 (c783d33)
+     - r21 finish (6e7beeb)
+     - r21, ECO round 1 (896fa25)
+   * - Setup at slow
+     - -181.0 ps (355 endpoints)
+     - -2.8 ps (1 endpoint)
+     - -1.5 ps (1 endpoint)
+   * - Hold at fast
+     - -20.3 ps (sign-off)
+     - -38.1 ps
+     - -17.6 ps
+   * - Top's own clock at slow
+     - 454.0 to 584.5 ps (sign-off's flat check)
+     - 482.4 to 682.0 ps, skew 199.6 ps
+     - 484.6 to 640.7 ps, skew 156.1 ps
+   * - Detailed-route passes, time
+     - 7, 1 h 45 min (6 threads)
+     - 6, 1 h 01 min (12 threads)
+     - 5, 1 h 02 min (12 threads)

@@ -6,7 +6,7 @@ Llobregat-INFL is a four-lane speculative Deflate decoder for a storage offload 
 
 ![Lane, finished GDS](runs/infl_lane_route.png)
 
-The design is **not signed off**. The RTL was frozen at commit 10cb2c9, and has changed once since, for a failing test: f283d7e mends the lane's drain and limit compares, which hung the lane when a restarted pass ran past 512 tokens (the `overrun` suite, design review row T1). The lane is **signed off** on that RTL: rebuilt from synthesis through its ECO stage, its full `signoff run` (r20, commit 8f3b62b) is SIGNOFF PASS with 28 checks passed. The top was rebuilt from synthesis in a second pass (r16) and went through its ECO stage on the routed layout (r18): the clock tree mended, ports buffered, slew and hold repaired, rerouted with no violations, GDS. Its full `signoff run` on r18 is SIGNOFF OPEN: 25 checks pass (drc, lvs, routing, macros, crossings and rtl among them), and slack, clocks, electrical and levels miss. That sign-off rests on the lane before the fix. The top has since been rebuilt on the lane of r20, from placement through detailed route and its finish stage (r21, `make top` at commit 6e7beeb): the token read registers are held at their bus ends, and setup at global route is repaired by moving the failing paths' cells to SLVT. Its finished layout reads setup -2.8 ps at slow on one endpoint (r18's ECO report: -181.0 ps) and hold -46.4 ps, with the SPEF read back, before its ECO stage; it has not been signed off. Every miss of the last sign-off is a row in `signoff/pending`. Figures below name their run and commit; the r18 figures come from the layout of r16 after the ECO stage of commit c783d33, and the lane's from r20. Records are in `runs/`.
+The design is **not signed off**. The RTL was frozen at commit 10cb2c9, and has changed once since, for a failing test: f283d7e mends the lane's drain and limit compares, which hung the lane when a restarted pass ran past 512 tokens (the `overrun` suite, design review row T1). The lane is **signed off** on that RTL: rebuilt from synthesis through its ECO stage, its full `signoff run` (r20, commit 8f3b62b) is SIGNOFF PASS with 28 checks passed. The top was rebuilt from synthesis in a second pass (r16) and went through its ECO stage on the routed layout (r18): the clock tree mended, ports buffered, slew and hold repaired, rerouted with no violations, GDS. Its full `signoff run` on r18 is SIGNOFF OPEN: 25 checks pass (drc, lvs, routing, macros, crossings and rtl among them), and slack, clocks, electrical and levels miss. That sign-off rests on the lane before the fix. The top has since been rebuilt on the lane of r20, from placement through detailed route, its finish stage and the first of its two ECO rounds (r21, `make top` at commits 6e7beeb and 896fa25): the token read registers are held at their bus ends, and setup at global route is repaired by moving the failing paths' cells to SLVT. After the first ECO round it reads setup -1.5 ps at slow on one endpoint (r18's ECO report: -181.0 ps) and hold -17.6 ps at fast, with the SPEF read back; its second ECO round, GDS and sign-off have not run. Every miss of the last sign-off is a row in `signoff/pending`. Figures below name their run and commit; the r18 figures come from the layout of r16 after the ECO stage of commit c783d33, and the lane's from r20. Records are in `runs/`.
 
 ## Targets and results
 
@@ -14,8 +14,8 @@ Timing before the clock tree uses ideal clocks. Top figures rest on the lane's f
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +32.1 ps; top: sign-off setup -181.0 ps (355 endpoints, 14.9 ns in all; a stitcher flop to a history SRAM clocked 110 ps ahead of the registers' median), the same as the ECO's own report; top rebuilt on the r20 lane, finish stage before its ECO (flow report, SPEF read back): -2.8 ps on one endpoint, a header path launched 110 ps after its capture | lane r20, 8f3b62b; top r18, c783d33; top r21, 6e7beeb |
-| Hold, every corner | no negative slack | lane: sign-off hold slack +6.7 ps; top: slow passes, -11.9 ps typical (1 endpoint), -20.3 ps fast (10 endpoints); flat over both netlists -20.3 ps fast; top r21 at its finish stage, before the ECO's hold repair: -46.4 ps slow, -39.3 ps typical, -38.1 ps fast | lane r20, 8f3b62b; top r18, c783d33; check-flat-timing on r18; top r21, 6e7beeb |
+| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +32.1 ps; top: sign-off setup -181.0 ps (355 endpoints, 14.9 ns in all; a stitcher flop to a history SRAM clocked 110 ps ahead of the registers' median), the same as the ECO's own report; top rebuilt on the r20 lane (flow reports, SPEF read back): -2.8 ps on one endpoint at its finish stage, -1.5 ps after its first ECO round, a path launched about 110 ps after its capture | lane r20, 8f3b62b; top r18, c783d33; top r21, 6e7beeb and 896fa25 |
+| Hold, every corner | no negative slack | lane: sign-off hold slack +6.7 ps; top: slow passes, -11.9 ps typical (1 endpoint), -20.3 ps fast (10 endpoints); flat over both netlists -20.3 ps fast; top r21 at its finish stage: -46.4 ps slow, -39.3 ps typical, -38.1 ps fast; after its first ECO round: -1.3 ps slow, -6.1 ps typical, -17.6 ps fast (into the output queue's gated registers) | lane r20, 8f3b62b; top r18, c783d33; check-flat-timing on r18; top r21, 6e7beeb and 896fa25 |
 | Sustained throughput | at least 3.2 bytes per cycle | 3.5721 | bench `+test=sustained` in the lane's sign-off, r20 (3.57 in r14) |
 | Peak-power run | under 50,000 cycles | 34,583 cycles | bench `+test=peak` in the lane's sign-off, r20 |
 | Lane size, sync depth 64 to 128 | nearest 22,000 cells | 18,846 logic cells at depth 128 (20,234 cells by sign-off's count); 19,036 before f283d7e | r20, 8f3b62b |
@@ -34,14 +34,14 @@ Timing before the clock tree uses ideal clocks. Top figures rest on the lane's f
 
 ## Closed and open
 
-Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, R4 for the clock change of r16, and T1 from the `overrun` suite); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9 and changed once since for a failing test (f283d7e); the testbench, whose twelve runs pass, the `overrun` suite among them (sustained 3.57 bytes per cycle); mutants at both levels (lane 28 of 30 and top 28 of 30 on f283d7e); gate-level runs of both levels (24 of 24 each); equivalence and the register check of both netlists against their RTL (the lane's distance-base ROM register listed as retimed, r14; the top synthesized with `-nordff`, r16); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order, with every synchronizer's second stage after its first (r08, r16); the top's trunk, balanced branches and tap, with one buffer under each lane's clock pin (r09, r16); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations, finished to GDS, through its ECO stage (66 port buffers, slew, hold, the dist-table SRAM's clock buffer on a strap) and signed off (r19), then rebuilt from synthesis on the RTL of f283d7e and signed off again, SIGNOFF PASS (r20); the top's corridor floorplan (r12); the top routed with no violations, finished to GDS and through a full sign-off run in which rtl, crossings, macros, routing, drc and lvs pass (r16); the top's ECO stage on its routed layout, rerouted clean, with its ports buffered and its port skew within the limit (r18); timing of the views and of the flow's reports on the SPEF read back for each corner, equal to sign-off's (r18); the top rebuilt on the lane of r20 from placement, with its token read registers held at their bus ends and setup at global route repaired by an SLVT swap on the failing paths, routed with no violations in six passes and finished to GDS (r21); CI.
+Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, R4 for the clock change of r16, and T1 from the `overrun` suite); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9 and changed once since for a failing test (f283d7e); the testbench, whose twelve runs pass, the `overrun` suite among them (sustained 3.57 bytes per cycle); mutants at both levels (lane 28 of 30 and top 28 of 30 on f283d7e); gate-level runs of both levels (24 of 24 each); equivalence and the register check of both netlists against their RTL (the lane's distance-base ROM register listed as retimed, r14; the top synthesized with `-nordff`, r16); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order, with every synchronizer's second stage after its first (r08, r16); the top's trunk, balanced branches and tap, with one buffer under each lane's clock pin (r09, r16); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations, finished to GDS, through its ECO stage (66 port buffers, slew, hold, the dist-table SRAM's clock buffer on a strap) and signed off (r19), then rebuilt from synthesis on the RTL of f283d7e and signed off again, SIGNOFF PASS (r20); the top's corridor floorplan (r12); the top routed with no violations, finished to GDS and through a full sign-off run in which rtl, crossings, macros, routing, drc and lvs pass (r16); the top's ECO stage on its routed layout, rerouted clean, with its ports buffered and its port skew within the limit (r18); timing of the views and of the flow's reports on the SPEF read back for each corner, equal to sign-off's (r18); the top rebuilt on the lane of r20 from placement, with its token read registers held at their bus ends and setup at global route repaired by an SLVT swap on the failing paths, routed with no violations in six passes, finished to GDS and rerouted clean after its first ECO round (r21); CI.
 
 Open:
 
-- The top's timing after its ECO (r18, sign-off): setup -181.0 ps at slow on 355 endpoints, the worst a stitcher flop to a history SRAM that the tree change clocks about 110 ps ahead of the registers' median, and the stitcher's `pos_add` paths; hold -11.9 ps typical and -20.3 ps fast on 10 stitcher endpoints; 63 slews over 0.32 ns at slow (worst 0.404 ns, 48 of them one stitcher net); four clock pins at 142.5 ps against 60 ps at typical. The top's ECO does not repair setup. These figures rest on the lane before the fix. The top was rebuilt on the lane of r20 from placement through its finish stage (r21, 6e7beeb): global route read -36.2 ps at slow after the SLVT swap (r20: -154.7 ps), and the finished layout -2.8 ps at slow on one endpoint and hold -46.4 ps slow, -39.3 ps typical and -38.1 ps fast, before the ECO stage. The misses left are clock misses: a header path launched 110 ps after its capture, and hold into the stitcher's late gated registers. r21 has not been taken through its ECO stage and sign-off in this record.
-- The clock tree, flat (check-clock-tree, r18): insertion 611.3 ps at slow against 600, skew 157.3, 122.2 and 110.4 ps against 100. The ECO took out 12 delay buffers (the builder's ahead of the stitcher's gated registers, and three ahead of the lanes) and fed each SRAM's clock buffer from one level up; the SRAMs are now the earliest sinks (454.0 ps). The tree stage now applies the same rule on placement estimates (578a0ca, judged at global route in r20: skew at slow 228.3 ps against 488.5 ps before repair, 162.5 ps after). On r21's finished layout the top's own clock reads 482.4 to 682.0 ps at slow (skew 199.6 ps, flow report); at its global route the output queue's gated registers arrived about 135 ps after the median of the top's sinks, and the header's late launches set the worst setup and hold paths. The targets need more than that (r20): the lane's own spread is 70 ps at slow (the sync window's entry gates late, the fetch slots early), the lanes' pins are reached at about 430 ps at slow where about 350 ps would leave room under 600 ps, and the top's own tree must then fit inside the lanes' window.
+- The top's timing after its ECO (r18, sign-off): setup -181.0 ps at slow on 355 endpoints, the worst a stitcher flop to a history SRAM that the tree change clocks about 110 ps ahead of the registers' median, and the stitcher's `pos_add` paths; hold -11.9 ps typical and -20.3 ps fast on 10 stitcher endpoints; 63 slews over 0.32 ns at slow (worst 0.404 ns, 48 of them one stitcher net); four clock pins at 142.5 ps against 60 ps at typical. The top's ECO does not repair setup. These figures rest on the lane before the fix. The top was rebuilt on the lane of r20 from placement through its finish stage (r21, 6e7beeb): global route read -36.2 ps at slow after the SLVT swap (r20: -154.7 ps), the finished layout -2.8 ps at slow on one endpoint, and the first ECO round's layout -1.5 ps at slow and hold -1.3 ps slow, -6.1 ps typical and -17.6 ps fast, with 8 slews over 320 ps at slow (worst 349.3 ps). The misses left are clock misses: a path launched about 110 ps after its capture, and hold into the stitcher's late gated registers. The second ECO round, GDS and sign-off of r21 have not run.
+- The clock tree, flat (check-clock-tree, r18): insertion 611.3 ps at slow against 600, skew 157.3, 122.2 and 110.4 ps against 100. The ECO took out 12 delay buffers (the builder's ahead of the stitcher's gated registers, and three ahead of the lanes) and fed each SRAM's clock buffer from one level up; the SRAMs are now the earliest sinks (454.0 ps). The tree stage now applies the same rule on placement estimates (578a0ca, judged at global route in r20: skew at slow 228.3 ps against 488.5 ps before repair, 162.5 ps after). On r21's finished layout the top's own clock reads 482.4 to 682.0 ps at slow (skew 199.6 ps, flow report), and 484.6 to 640.7 ps (156.1 ps) after the first ECO round took out a 49.8 ps delay buffer ahead of the stitcher's gates; at its global route the output queue's gated registers arrived about 135 ps after the median of the top's sinks, and the header's late launches set the worst setup and hold paths. The targets need more than that (r20): the lane's own spread is 70 ps at slow (the sync window's entry gates late, the fetch slots early), the lanes' pins are reached at about 430 ps at slow where about 350 ps would leave room under 600 ps, and the top's own tree must then fit inside the lanes' window.
 - Own final-layout checks on r14's and r18's sign-off runs: check-flat-timing fails (setup -181.0 ps, hold -20.3 ps flat) and check-clock-tree fails (above); check-outline, check-slvt, check-scan-flush, check-clock-slew (no SDC limits clock-path slew), the four-state check on the final netlists and check-ir-budget (VSS 2.540% at 1.25 times peak, VDD 2.483%) pass. Both failures are rows in `signoff/pending`.
-- `make signoff` and `make views` have not been run from a clean checkout. The lane's layout of r20 was built by `make lane` on an empty build folder; the top's of r18 came from r16's route and r18's ECO, run stage by stage, and is no longer in the build folder.
+- `make signoff` and `make views` have not been run from a clean checkout. The lane's layout of r20 was built by `make lane` on an empty build folder; the top's of r18 came from r16's route and r18's ECO, run stage by stage, and is no longer in the build folder. The top's layout of r21 was built by `make top` from global route on, on placement and tree databases from a trial of the same scripts (checked file by file), and its second ECO round has not finished. The rows of `signoff/pending` still give r18's figures, since r21 has not been signed off.
 - The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 18,846 logic cells (r20) against 22,000 at the largest allowed sync depth.
 - Icarus 13 cannot read the stitcher's variable indices into packed arrays, so the four-state X check runs on the synthesized netlists rather than the RTL.
 - The top's mutants check passes, and sign-off notes three survivors. Mutant 25 (rtl/infl_lane_sync.sv line 82, `record` stuck at 1 in one entry's gate enable) and mutant 97 (rtl/infl_lane.sv line 314, `window_open` stuck at 1) cannot change an output, so no test can catch them. `tests/formal/prove.sh` (in CI) proves the first equivalent on the sync window, with a reply's pointer and slot compared under valid (in every cycle they differ, frame 138). The second is proved only on a window of eight entries and under the assumption that no query reaches a lane between an exact start and its next clear; without the assumption the miter fails in frame 6. A bench monitor saw 81 exact starts on lane 3 and no such query over the twelve runs, but the assumption is not proved at the top. Mutant 2 (rtl/infl_lane_ctrl.sv line 370, `phase == P_IDLE` stuck at 1, so `head` follows `alloc_ptr` in every cycle) is new with the fix of f283d7e, which took `head` out of the drain and limit compares. `head` now reaches the resolver only as `res_head`, which the resolver reads for a chunk that started exactly, a few cycles after the start and before the lane can have allocated a token, and for an empty job while the lane is idle, where `head` equals `alloc_ptr` anyway. This is argued, not proved, and no test catches the mutant.
