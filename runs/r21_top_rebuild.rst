@@ -16,9 +16,9 @@ Failing endpoints at slow, read from r20's global-route database on placement es
      18  u_stitcher.chunk_pointer -> tok_free
       7  u_resolver.gen -> u_resolver.commit_chunk
 
-- The header's paths are clock paths: on the worst of them the launching register is clocked 160 to 220 ps after the capturing one, and the data itself fits.
+- The header's paths are clock paths: on the worst of them the launching register is clocked 160 to 230 ps after the capturing one, and the data itself fits.
 - The worst path of r20 (-154.7 ps) starts at ``tok_data_stitch_q[25]``, the stitcher-side token register of lane 0. The placer had put it at x = 118 um, beside lane 0 and next to its lane-side twin, so the 230 um to the stitcher's arrival logic (x = 336 um) fell into the stitcher's cycle: a BUFx10, a BUFx16f (98 ps) and an inverter (80 ps) on that wire. All four lanes' registers sat this way, both stages in one row under the corridor (lane 0: lane side x 99 to 270, stitcher side x 107 to 354).
-- Global-route parasitics read 80 to 200 ps worse than the placement estimates that the tree stage repairs against. The groute stage at the top did not repair setup.
+- Global-route parasitics read 80 to 210 ps worse than the placement estimates that the tree stage repairs against. The groute stage at the top did not repair setup.
 - Clock at global route, sink by sink (a one-off script on a fresh global route of r20's tree; not kept): the latest sinks are the stitcher's output queue, behind its clock gates (``g_queue``), up to 1,021 ps with 430 ps of clock-pin slew on a net of six sinks. The leaf buffers stand at x = 317 um and their sinks at x = 288 um, about 30 um apart, but the net's route guides add up to about 300 um: the global router takes these nets round the crowded area above history SRAMs 0 and 1. Eleven of the queue's leaf nets read 130 to 430 ps of slew this way. This run does not mend it.
 
 Placement: the token registers at their ends
@@ -40,8 +40,8 @@ Two trials of repair_timing on the global-route parasitics, with the global rout
 
 ``flow/vt_swap.tcl`` instead takes the worst path to each failing endpoint and moves each of its combinational cells from RVT or LVT to its SLVT twin, which has the same footprint and pins, so nothing moves and the global route stands. A first version walked each path's pins past the launching register into the clock tree and swapped clock buffers too; its figures are not used. The corrected version stops at the first register, macro or port. On saved global-route databases, at slow::
 
-    this run's global route, before hold repair:  -210.2 -> -2.9 ps in 4 rounds, 3,303 cells
-    r20's finished global route:                  -154.7 -> -24.0 ps in 4 rounds, 3,189 cells
+    the anchors-only trial's finished global route:  -210.2 -> -2.9 ps in 4 rounds, 3,303 cells
+    r20's finished global route:                     -154.7 -> -24.0 ps in 4 rounds, 3,189 cells
 
 The groute stage runs the swap at the top before hold repair, and once more on the final estimates after the reroute.
 
@@ -95,7 +95,7 @@ r16's detailed route took seven passes and 1 h 10 min on nine threads, r15's six
     clk      slow      8773 pins, insertion  482.4 to  682.0 ps, skew 199.6 ps, clock-pin slew  45.1 ps
     clk      typical   8773 pins, insertion  374.7 to  542.7 ps, skew 168.0 ps, clock-pin slew  37.2 ps
 
-Setup at slow misses on one endpoint, by 2.8 ps, from ``u_header.cl_len`` again: launched at 543.4 ps and captured at 433.6 ps. r16's finished layout had read -172.4 ps on the same reports (the ECO's first report, SPEF read back, r18). Hold misses are clock misses as well. The worst at slow, -46.4 ps, runs from ``u_header.dist_len[83]`` to ``u_stitcher.g_recent[3].value[5]``, behind a clock gate; at fast the stitcher's ``job_skew`` registers miss by about 21 ps into the output queue's late gated registers (``g_queue[3]``). The ECO stage's hold repair comes next.
+Setup at slow misses on one endpoint, by 2.8 ps, in the header again (``u_header.bits[1]`` to ``u_header.cl_len[39]``): launched at 543.4 ps and captured at 433.6 ps. r16's finished layout had read -172.4 ps on the same reports (the ECO's first report, SPEF read back, r18). Hold misses are clock misses as well. The worst at slow, -46.4 ps, runs from ``u_header.dist_len[83]`` to ``u_stitcher.g_recent[3].value[5]``, behind a clock gate; at fast the stitcher's ``job_skew`` registers miss by about 21 ps into the output queue's late gated registers (``g_queue[3]``). The ECO stage's hold repair comes next.
 
 ECO stage
 ---------
@@ -124,7 +124,7 @@ The reroute took 1 h 02 min on twelve threads (peak 35.7 GB), against 1 h 45 min
     clk      typical   8773 pins, insertion  375.3 to  512.3 ps, skew 136.9 ps, clock-pin slew  37.6 ps
     max slew: 8 pins over 320 ps at slow, the worst 349.3 ps
 
-Setup misses at one endpoint by 1.5 ps (launched at 543.4 ps, captured at 434.2 ps). Hold at fast misses into the output queue's gated registers (``g_partial[4]`` to ``g_queue[3]``, -17.6 ps). The round's own hold repair aimed at 10 ps on the estimates before the reroute. Taking out ``delaybuf_9_clk`` brought the top's own latest sinks from 682.0 to 640.7 ps at slow. The second round (SRAM clocks, setup by sizing, far clock sinks, hold and slew again) started at 03:42 and had not finished when this record was written, so the top has no GDS from its ECO stage and no sign-off in r21. ``make top`` resumes at the ECO stage.
+Setup misses at one endpoint by 1.5 ps, the same header path (launched at 543.4 ps, captured at 434.2 ps). Hold at fast misses into the output queue's gated registers (``g_partial[4]`` to ``g_queue[3]``, -17.6 ps). The round's own hold repair aimed at 10 ps on the estimates before the reroute. With ``delaybuf_9_clk`` and ``delaybuf_6_clk`` out, the latest clock pins read 640.7 ps at slow, against 682.0 ps before the round. The second round (SRAM clocks, setup by sizing, far clock sinks, hold and slew again) started at 03:42 and had not finished when this record was written, so the top has no GDS from its ECO stage and no sign-off in r21. ``make top`` resumes at the ECO stage.
 
 .. list-table::
    :header-rows: 1

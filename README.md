@@ -14,7 +14,7 @@ Timing before the clock tree uses ideal clocks. Top figures rest on the lane's f
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +32.1 ps; top: sign-off setup -181.0 ps (355 endpoints, 14.9 ns in all; a stitcher flop to a history SRAM clocked 110 ps ahead of the registers' median), the same as the ECO's own report; top rebuilt on the r20 lane (flow reports, SPEF read back): -2.8 ps on one endpoint at its finish stage, -1.5 ps after its first ECO round, a path launched about 110 ps after its capture | lane r20, 8f3b62b; top r18, c783d33; top r21, 6e7beeb and 896fa25 |
+| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +32.1 ps; top: sign-off setup -181.0 ps (355 endpoints, 14.9 ns in all; a stitcher flop to a history SRAM clocked 110 ps ahead of the registers' median), the same as the ECO's own report; top rebuilt on the r20 lane (flow reports, SPEF read back): -2.8 ps on one endpoint at its finish stage, -1.5 ps after its first ECO round, a header path (`bits[1]` to `cl_len[39]`) launched about 110 ps after its capture | lane r20, 8f3b62b; top r18, c783d33; top r21, 6e7beeb and 896fa25 |
 | Hold, every corner | no negative slack | lane: sign-off hold slack +6.7 ps; top: slow passes, -11.9 ps typical (1 endpoint), -20.3 ps fast (10 endpoints); flat over both netlists -20.3 ps fast; top r21 at its finish stage: -46.4 ps slow, -39.3 ps typical, -38.1 ps fast; after its first ECO round: -1.3 ps slow, -6.1 ps typical, -17.6 ps fast (into the output queue's gated registers) | lane r20, 8f3b62b; top r18, c783d33; check-flat-timing on r18; top r21, 6e7beeb and 896fa25 |
 | Sustained throughput | at least 3.2 bytes per cycle | 3.5721 | bench `+test=sustained` in the lane's sign-off, r20 (3.57 in r14) |
 | Peak-power run | under 50,000 cycles | 34,583 cycles | bench `+test=peak` in the lane's sign-off, r20 |
