@@ -560,7 +560,7 @@ Second ECO round at the top: the first round fed the SRAMs one level up, and on 
 
 Tree stage at the top (r20): the builder's delay buffers are taken out at the tree stage by the same rule, on placement estimates, and an SRAM more than 20 ps before the median gets delay buffers ahead of its feed. From one placement, read at global route before repair, this brought the skew at slow from 488.5 to 228.3 ps and setup from -404.5 to -234.7 ps. The flat limits need more. The lane's own spread is 70 ps at slow, between the sync window's entry gates (late) and the fetch slots' gates (early). The lanes' pins are reached at about 430 ps at slow through ten buffers, so insertion stays under 600 ps only if that comes down to about 350 ps or the lane's own tree gets shorter.
 
-Placement and setup at the top's global route (r21): the placer does not know which of the two token read registers belongs beside the lane and which beside the stitcher. At r20's global route both stages of lane 0 sat within 10 um of each other beside the lane, and the 230 um to the stitcher's arrival logic fell into the next cycle, in the worst path. The placement stage now puts each lane-side register at its lane's read data pin and each stitcher-side register among the cells that it feeds, and holds them there through the timing-driven placement. Global-route parasitics read setup about 200 ps worse than the placement estimates that the tree stage repairs against, and repair_timing on them does not finish at the top. Cells on the failing paths now move to their SLVT twins at global route, which keeps every footprint and the route: from the anchored placement this took setup at slow from -210.2 ps to +0.1 ps before hold repair, with about 3,250 cells swapped. The paths left over after hold repair are stitcher paths whose cells are SLVT already and whose launching clock arrives about 85 ps after the capturing one, so the rest is the tree's.
+Placement and setup at the top's global route (r21): the placer does not know which of the two token read registers belongs beside the lane and which beside the stitcher. At r20's global route both stages of lane 0 sat within 10 um of each other beside the lane, and the 230 um to the stitcher's arrival logic fell into the next cycle, in the worst path. The placement stage now puts each lane-side register at its lane's read data pin and each stitcher-side register among the cells that it feeds, and holds them there through the timing-driven placement. Global-route parasitics read setup about 200 ps worse than the placement estimates that the tree stage repairs against, and repair_timing on them does not finish at the top. Cells on the failing paths now move to their SLVT twins at global route, which keeps every footprint and the route: from the anchored placement this took setup at slow from -210.2 ps to +0.1 ps before hold repair, with about 3,250 cells swapped. What is left is the tree's: at the end of the stage the worst path is a header path launched 133 ps after its capture (-36.2 ps), and after detailed route and the first ECO round setup misses by 1.5 ps on one endpoint, a header path launched about 110 ps after its capture, while hold misses by 17.6 ps at fast into the stitcher's output queue, whose gated registers arrive late (r21).
 
 Power grid and IR drop
 ----------------------
