@@ -283,24 +283,34 @@ $(TOP)/final.odb: $(TOP)/finish.hash
 	@cat $(TOP)/reports/final_summary.txt
 
 $(TOP)/eco.hash: $(TOP)/final.odb FORCE
-	@$(HASH) $@ $(TOP)/finish.hash $(LATE_STAGE) $(ECO_SCRIPTS) flow/eco_clock_infl.tcl flow/eco2_infl.tcl flow/eco_vt_infl.tcl scripts/eco_run.sh scripts/stream_gds.py "=$(TOP_ECO_HOLD_MARGIN)"
+	@$(HASH) $@ $(TOP)/finish.hash $(LATE_STAGE) $(ECO_SCRIPTS) flow/eco_clock_infl.tcl flow/eco2_infl.tcl flow/eco_access_infl.txt flow/eco_edge_infl.tcl flow/eco_vt_infl.tcl flow/relink_infl.tcl scripts/lane_edge_metal.py $(LANE)/final.gds scripts/eco_run.sh scripts/stream_gds.py "=$(TOP_ECO_HOLD_MARGIN)"
 
-# The top's ECO runs twice: the first round mends the tree and the ports on
+# The top's ECO runs in rounds: the first mends the tree and the ports on
 # the finished layout, the second repairs setup, far clock sinks and the
 # SRAMs' clock arrival on the first round's extracted wires (eco1.odb, a copy
-# of its final layout). Pins still over their slew limit then get an SLVT
-# driver, which changes no wire (flow/eco_vt_infl.tcl).
+# of its final layout). A third round buffers ports that still meet more
+# than a buffer and reroutes top wires that lie on a lane's own metal
+# (flow/eco_edge_infl.tcl). Pins still over their slew limit then get an
+# SLVT driver, which changes no wire (flow/eco_vt_infl.tcl), the database is
+# built again from the DEF with the lane's final view (flow/relink_infl.tcl),
+# and the final DEF is checked against the lanes' metal once more.
 $(TOP)/eco.done: $(TOP)/eco.hash
 	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(BLOCK_ENV) \
 		scripts/eco_run.sh $(TOP)
 	cp $(TOP)/final.odb $(TOP)/eco1.odb; cp $(TOP)/final.spef $(TOP)/eco1.spef
 	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(BLOCK_ENV) \
 		scripts/eco_run.sh $(TOP) flow/eco2_infl.tcl
+	$(LAYOUT_PYTHON) scripts/lane_edge_metal.py $(LANE)/final.gds $(LANE)/infl_lane.lef $(TOP)/final.def $(TOP)/lane_edge.tcl
+	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
+		scripts/eco_run.sh $(TOP) flow/eco_edge_infl.tcl
 	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
 		$(OPENROAD) flow/eco_vt_infl.tcl > $(TOP)/eco_vt_infl.log 2>&1 || (tail -30 $(TOP)/eco_vt_infl.log; false)
+	OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
+		$(OPENROAD) flow/relink_infl.tcl > $(TOP)/relink.log 2>&1 || (tail -30 $(TOP)/relink.log; false)
 	$(STREAM) $(TOP)/final.def $(TOP)/final.gds --top infl --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/infl_lane.lef \
 		--cells $(CELL_GDS) --block $(LANE)/final.gds > $(TOP)/stream.log 2>&1 || (tail -30 $(TOP)/stream.log; false)
-	@cat $(TOP)/reports/eco2_summary.txt $(TOP)/reports/eco_vt_summary.txt
+	$(LAYOUT_PYTHON) scripts/lane_edge_metal.py $(LANE)/final.gds $(LANE)/infl_lane.lef $(TOP)/final.def $(TOP)/lane_edge_final.tcl --expect-none
+	@cat $(TOP)/reports/eco2_summary.txt $(TOP)/reports/eco_edge_summary.txt $(TOP)/reports/relink_summary.txt
 	cp $(TOP)/eco.hash $@
 
 # Views of both levels, from their finished layouts
