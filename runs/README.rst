@@ -328,5 +328,25 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 0
      - 49.6%
+   * - r21
+     - top
+     - RTL f283d7e, ECO 22157b3 and 2d76233
+     - second ECO round (three starts, the last rerouted clean in seven passes, 1 h 08 min), two slew pins to SLVT drivers, GDS; full sign-off: SIGNOFF FAIL, 24 passed, failed lvs (one short), macros (the lane's early view), slack (stale pending row), open clocks (port skew), electrical (reg_rst_n unbuffered)
+     - +3.8 (sign-off)
+     - 0
+     - +3.9 fast (sign-off)
+     - 0
+     - 0
+     - 49.6%
+   * - r21
+     - top
+     - RTL f283d7e, flow of 6e7beeb with two changes not committed (trial)
+     - SLVT trunk buffers and the clock's inner nets on M6 to M7, from r21's placement through global route
+     - -1,220.4 before repair; -828.6 after
+     - -99,692 before repair
+     - -81.2 fast, after repair
+     - 0
+     - -
+     - 49.6%
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r20 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r20), ``infl_place.png`` the placed top of r21, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS after its finish stage (r21, before its ECO stage).
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r20 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r20), ``infl_place.png`` the placed top of r21, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS after its second ECO round and the SLVT step (r21, the layout of its first sign-off run).

@@ -124,7 +124,7 @@ The reroute took 1 h 02 min on twelve threads (peak 35.7 GB), against 1 h 45 min
     clk      typical   8773 pins, insertion  375.3 to  512.3 ps, skew 136.9 ps, clock-pin slew  37.6 ps
     max slew: 8 pins over 320 ps at slow, the worst 349.3 ps
 
-Setup misses at one endpoint by 1.5 ps, the same header path (launched at 543.4 ps, captured at 434.2 ps). Hold at fast misses into the output queue's gated registers (``g_partial[4]`` to ``g_queue[3]``, -17.6 ps). The round's own hold repair aimed at 10 ps on the estimates before the reroute. With ``delaybuf_9_clk`` and ``delaybuf_6_clk`` out, the latest clock pins read 640.7 ps at slow, against 682.0 ps before the round. The second round (SRAM clocks, setup by sizing, far clock sinks, hold and slew again) started at 03:42 and had not finished when this record was written, so the top has no GDS from its ECO stage and no sign-off in r21. ``make top`` resumes at the ECO stage.
+Setup misses at one endpoint by 1.5 ps, the same header path (launched at 543.4 ps, captured at 434.2 ps). Hold at fast misses into the output queue's gated registers (``g_partial[4]`` to ``g_queue[3]``, -17.6 ps). The round's own hold repair aimed at 10 ps on the estimates before the reroute. With ``delaybuf_9_clk`` and ``delaybuf_6_clk`` out, the latest clock pins read 640.7 ps at slow, against 682.0 ps before the round. The second round (SRAM clocks, setup by sizing, far clock sinks, hold and slew again) was stopped at the end of the first session of this run and then run on its own, as the Makefile's rule runs it after the first round (``scripts/eco_run.sh build/infl flow/eco2_infl.tcl``, twelve threads, commit 22157b3), on the first round's saved layout (``eco1.odb``, ``eco1.spef``).
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,84 @@ Setup misses at one endpoint by 1.5 ps, the same header path (launched at 543.4 
      - 7, 1 h 45 min (6 threads)
      - 6, 1 h 01 min (12 threads)
      - 5, 1 h 02 min (12 threads)
+
+Second ECO round
+----------------
+
+No SRAM's clock moved: each SRAM's inputs had 109 to 395 ps in hand at slow, so every shift came out negative. Setup repair by sizing took the estimate from -1.5 to +10.0 ps (78 cells resized, 64 of them to a faster threshold, and 45 pin swaps). No clock sink read over 60 ps of slew, so no leaf buffer was copied. From the round's log (``build/infl/eco2_infl.log``)::
+
+    eco2: g_history\[3\].u_history.u_macro clock 536.7 ps, inputs 125.4 ps, outputs 27.0 ps: shift -105.4 ps
+    [INFO RSZ-0038] Inserted 5 buffers in 134 nets.          (slew, on the extracted wires)
+    [INFO RSZ-0051] Resized 78 instances: 14 up, 0 up match, 0 down, 64 VT
+    [INFO RSZ-0032] Inserted 78 hold buffers.                (86 endpoints)
+    [INFO RSZ-0038] Inserted 12 buffers in 118 nets.         (slew, on placement estimates)
+    eco: 233 new or moved cells, 3846 nets beside them to reroute
+    eco: 4447 nets to reroute
+
+The detailed router's violations after each pass: 9,995, 770, 531, 13, 1, 1 and 0.
+
+The router stopped twice on a pin without an access point (DRT-1231, ``u_header.pair_a_end[7]`` and then ``u_resolver.end_pos[56]``), each time after 20 to 25 minutes, and ``scripts/eco_run.sh`` started the round again with those cells' nets listed. The third start routed clean in 1 h 08 min on twelve threads (peak 35.8 GB). Its report, SPEF read back for each corner::
+
+    setup_wns_slow_ps 3.8        setup_tns_slow_ps 0.0
+    hold_wns_slow_ps 14.6        hold_wns_typical_ps 12.1       hold_wns_fast_ps 3.9
+    clk      slow      8773 pins, insertion  485.1 to  642.5 ps, skew 157.5 ps, clock-pin slew  45.4 ps
+    clk      typical   8773 pins, insertion  375.7 to  513.8 ps, skew 138.1 ps, clock-pin slew  37.6 ps
+    max slew: _43211_/Y 332.2 ps, _52969_/B1 321.0 ps (limit 320)
+
+The two pins over the slew limit were left to a step that changes no wire: ``flow/eco_vt_infl.tcl`` (2d76233) moves the driver of each pin over its limit to its SLVT twin, which has the same footprint and pins::
+
+    eco vt round 1: 2 pins over their slew limit
+    eco vt: _43211_/Y, driver _43211_ INVx5_ASAP7_75t_R to SLVT
+    eco vt: _52969_/B1, driver place19379 BUFx5_ASAP7_75t_L to SLVT
+    eco vt round 2: 0 pins over their slew limit
+
+Setup and hold read as after the round (+3.8 ps and +3.9 ps at worst). The GDS was streamed from that database.
+
+First sign-off run
+------------------
+
+``signoff run signoff/infl.toml -j 12 --record`` on that layout (scripts of 2d76233, ``signoff/pending`` still with r18's rows), in 78 minutes. It ended ``SIGNOFF FAIL infl (not signed off): 24 passed; failed: macros, lvs, slack; open: clocks, electrical``. Setup and hold pass at every corner and mode: the worst setup slack is +3.8 ps and the worst hold slack +3.9 ps (r18: -181.0 ps and -20.3 ps); ``slack`` failed only because its pending row no longer had anything to hold. drc (3 of 3), routing, placement, power, ir, parasitics, corners, crossings, rtl, gatesim, bench, mutants and levels pass. The misses::
+
+    FAIL  lvs          fail shorts: 1 shorts: lane_bank_data[344] to res_win_rep_ptr[24]
+    FAIL  macros       fail lef/infl_lane: 12 differences from the LEF that the layout was made with:
+                       the obstructions on LVTN, ... (twelve layers)
+    OPEN  electrical   fail port_buffers: 1 ports meet logic with no buffer or pad between: reg_rst_n
+    OPEN  clocks       fail port_skew/func/SS/clk: 0.10058 ns (at most 0.0625), u_stitcher.g_queue[3].word[40]$_DFF_P_/CLK
+                       at 0.5913, mean 0.4907; 201 of 437 port registers over
+                       (TT 89.2 ps, 134 over; FF 85.0 ps, 116 over)
+
+- The short is a top wire inside lane 2. The lane's abstract opens a window in its obstructions over each pin on its south edge, on the pin's layer and the one below (``scripts/lef_pin_windows.py``). The top's router reached ``bank_data[88]`` (an M3 pin) with an M4 jog 0.06 um inside the lane, and the lane's own router had run an M4 wire along its edge there, to its ``res_win_rep_ptr[6]`` pin. A one-off KLayout script on the top's GDS (not kept) found this one overlap of top metal on lane metal away from the pins, on M2 to M6 of all four lanes.
+- The macro difference is the lane's abstract as the top's database holds it: the early view that the top's floorplan read (from the lane's finish stage), whose obstructions end at x = 111.587 um, where the final view's reach 111.989 um (the lane's ECO added metal at its east edge). The only top shapes in that strip are the power grid's M5 and M6 straps in the channel, 0.054 um from the lane's metal; no signal wire is there.
+- ``reg_rst_n`` fed its synchronizer's first flop and a buffer that the second round's slew repair put on the port's net. The first round's rule counts a flop as no logic.
+- The port registers' skew is the output queue's gated clock. At slow (flow timing, SPEF read back) the queue's registers read 595 to 642 ps, against about 460 ps on the register tree: from the tap their clock passes the tap balance's delay buffer, two of the builder's delay buffers (``delaybuf_10_clk``, ``delaybuf_11_clk``, the second driving ten gate branches spread over 100 um), a leaf buffer, the gate and two levels below it, where each gate's second level takes 50 to 90 ps over sinks up to 50 um apart.
+
+Clock trial: SLVT trunk and upper layers for the tree's inner nets
+------------------------------------------------------------------
+
+A trial beside the ECO rounds, from r21's placement, in its own worktree and build folder, on three threads, with two changes that are not committed: the trunk's, branches' and tap's buffers as ``BUFx12f_ASAP7_75t_SL`` (``flow/clock_infl.tcl``), and the global router's clock layers at the top from M6 to M7 in place of M4 to M7 (``flow/stages.tcl``). The router applies the clock range only to clock nets that drive no register clock pin, so the second change moves the trunk and the tree's inner nets up. The reason: arrivals along the trunk at r21's global route (a one-off STA script, not kept) showed the lanes' pins reached at 425.0 to 428.3 ps at slow, about 55 ps a stage for stages 100 um apart, and r21's finished DEF has the trunk on M4 and M5, where the plan puts it on M6 and M7::
+
+    clk_trunk_0 35.6  clk_trunk_1 98.4  clk_trunk_2 154.2  clk_trunk_3 211.9  clk_trunk_4 259.8
+    clk_lanes_split 291.4  clk_lanes_west 375.8  clk_lane_u_lane0 420.4  u_lane0/clk 426.4 ps
+
+Results:
+
+- Tree stage (placement estimates, where the layer change does not act): the top's sinks at slow 515.9 to 642.4 ps against 559.7 to 686.1 ps in r21, about 44 ps earlier from the SLVT trunk alone. Setup after the stage's repair 0.0 ps.
+- Global route before repair: the top's sinks 479.0 to 647.9 ps at slow (skew 168.9 ps) against r21's 578.5 to 769.9 ps (191.4 ps). But setup read -1,220.4 ps against r21's -212.4 ps, with signal slews up to 718 ps: the router spent two rounds of 50 extra iterations on overflow and detoured signal nets. After repair and the incremental reroute the clock pins read up to 292.7 ps of slew and setup -828.6 ps.
+
+The upper layers for every inner clock net cost the signal routes far more than they gave the clock, so neither change was committed. The plan's layers for the trunk alone need a per-net layer range, which the global router does not offer; a trunk routed by script before global routing is the next thing to try. The SLVT trunk alone is worth about 44 ps of insertion at slow.
+
+Own checks on the first sign-off run
+------------------------------------
+
+``make check-final CHECK_JOBS=3`` on the folders of that run and of the lane's r20 sign-off: seven of eight pass::
+
+    flat_timing: PASS worst setup 3.8 ps (func SS), worst hold 3.9 ps (func FF)
+    clock_tree: FAIL insertion/skew ps SS 642/158, TT 514/138, FF 444/132 [insertion SS; skew SS; skew TT; skew FF]
+    clock_slew: PASS no SDC in constraints sets set_max_transition -clock_path, so there is no limit to hold
+    check_outline: PASS lane 53.28%, aspect 1.000; channels 10.08/9.94/10.08 um, 0 instances in them
+    slvt_share: PASS worst 8.29% (at most 25%)          (lane 0.37%, the whole hierarchy 3.31%)
+    ir_budget: PASS worst rail VSS 2.491% at 1.25x peak (at most 3%)     (VDD 2.474%)
+    scan_flush: PASS 21 chains, longest 2191 flops, 2275 shifts
+    XCHECK PASS: 318 clk and 79 reg_clk samples
+
+Flat timing over both netlists and each lane's SPEF passes for the first time (r18: setup -181.0 ps, hold -20.3 ps). The clock's insertion (642.5 ps at slow, over 31,705 sinks) and skew (157.5 ps) still miss: the latest sinks are the output queue's gated registers, the same that set the port skew above.

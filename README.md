@@ -6,7 +6,7 @@ Llobregat-INFL is a four-lane speculative Deflate decoder for a storage offload 
 
 ![Lane, finished GDS](runs/infl_lane_route.png)
 
-The design is **not signed off**. The RTL was frozen at commit 10cb2c9, and has changed once since, for a failing test: f283d7e mends the lane's drain and limit compares, which hung the lane when a restarted pass ran past 512 tokens (the `overrun` suite, design review row T1). The lane is **signed off** on that RTL: rebuilt from synthesis through its ECO stage, its full `signoff run` (r20, commit 8f3b62b) is SIGNOFF PASS with 28 checks passed. The top was rebuilt from synthesis in a second pass (r16) and went through its ECO stage on the routed layout (r18): the clock tree mended, ports buffered, slew and hold repaired, rerouted with no violations, GDS. Its full `signoff run` on r18 is SIGNOFF OPEN: 25 checks pass (drc, lvs, routing, macros, crossings and rtl among them), and slack, clocks, electrical and levels miss. That sign-off rests on the lane before the fix. The top has since been rebuilt on the lane of r20, from placement through detailed route, its finish stage and the first of its two ECO rounds (r21, `make top` at commits 6e7beeb and 896fa25): the token read registers are held at their bus ends, and setup at global route is repaired by moving the failing paths' cells to SLVT. After the first ECO round it reads setup -1.5 ps at slow on one endpoint (r18's ECO report: -181.0 ps) and hold -17.6 ps at fast, with the SPEF read back; its second ECO round, GDS and sign-off have not run. Every miss of the last sign-off is a row in `signoff/pending`. Figures below name their run and commit; the r18 figures come from the layout of r16 after the ECO stage of commit c783d33, and the lane's from r20. Records are in `runs/`.
+The design is **not signed off**. The RTL was frozen at commit 10cb2c9, and has changed once since, for a failing test: f283d7e mends the lane's drain and limit compares, which hung the lane when a restarted pass ran past 512 tokens (the `overrun` suite, design review row T1). The lane is **signed off** on that RTL: rebuilt from synthesis through its ECO stage, its full `signoff run` (r20, commit 8f3b62b) is SIGNOFF PASS with 28 checks passed. The top was rebuilt on that lane (r21): placement through detailed route by `make top` (6e7beeb), then its ECO stage in two rounds and an SLVT step for two slew pins (896fa25, 22157b3, 2d76233). Its full `signoff run` on that layout is SIGNOFF FAIL with 24 checks passed: setup (+3.8 ps) and hold (+3.9 ps) pass at every corner and mode for the first time, as does flat timing over both netlists; lvs found one short (a top wire on a lane's own metal inside its edge), macros found the top's database holding the lane's early view, one port (`reg_rst_n`) lacks a buffer of its own, and the port registers' skew misses (100.6 ps at slow against 62.5 ps). A third ECO round for the first three (commit 90cb817) and its sign-off run have not finished. Every miss of that run is a row in `signoff/pending`. Figures below name their run and commit; the lane's come from r20 and the top's from r21 unless the row says otherwise. Records are in `runs/`.
 
 ## Targets and results
 
@@ -14,34 +14,35 @@ Timing before the clock tree uses ideal clocks. Top figures rest on the lane's f
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +32.1 ps; top: sign-off setup -181.0 ps (355 endpoints, 14.9 ns in all; a stitcher flop to a history SRAM clocked 110 ps ahead of the registers' median), the same as the ECO's own report; top rebuilt on the r20 lane (flow reports, SPEF read back): -2.8 ps on one endpoint at its finish stage, -1.5 ps after its first ECO round, a header path (`bits[1]` to `cl_len[39]`) launched about 110 ps after its capture | lane r20, 8f3b62b; top r18, c783d33; top r21, 6e7beeb and 896fa25 |
-| Hold, every corner | no negative slack | lane: sign-off hold slack +6.7 ps; top: slow passes, -11.9 ps typical (1 endpoint), -20.3 ps fast (10 endpoints); flat over both netlists -20.3 ps fast; top r21 at its finish stage: -46.4 ps slow, -39.3 ps typical, -38.1 ps fast; after its first ECO round: -1.3 ps slow, -6.1 ps typical, -17.6 ps fast (into the output queue's gated registers) | lane r20, 8f3b62b; top r18, c783d33; check-flat-timing on r18; top r21, 6e7beeb and 896fa25 |
+| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +32.1 ps; top: sign-off setup slack +3.8 ps (r18: -181.0 ps on 355 endpoints) | lane r20, 8f3b62b; top r21, 2d76233 |
+| Hold, every corner | no negative slack | lane: sign-off hold slack +6.7 ps; top: sign-off +3.9 ps (fast), every corner and mode passes; flat over both netlists and each lane's SPEF: setup +3.8 ps, hold +3.9 ps (r18: -181.0 ps, -20.3 ps) | lane r20, 8f3b62b; top r21, 2d76233, sign-off and check-flat-timing |
 | Sustained throughput | at least 3.2 bytes per cycle | 3.5721 | bench `+test=sustained` in the lane's sign-off, r20 (3.57 in r14) |
 | Peak-power run | under 50,000 cycles | 34,583 cycles | bench `+test=peak` in the lane's sign-off, r20 |
 | Lane size, sync depth 64 to 128 | nearest 22,000 cells | 18,846 logic cells at depth 128 (20,234 cells by sign-off's count); 19,036 before f283d7e | r20, 8f3b62b |
 | Top's own logic | at most 48,000 logic cells (1.5 x 32,000) | 43,106 | r04, 11f18a5 |
-| Lane utilization, near-square | 54% routed | 53.19% (cells, taps and macros over the core), outline 112.27 x 112.32 um; 53.3% after the ECO of r20 (flow's report) | check-outline on r14; r20 |
-| Channels between lanes | at most 12 um, power only | 9.99, 10.13 and 9.99 um, no instance in them | check-outline on r18 |
-| SLVT share | at most 25% of cells | 0.82% over the hierarchy (lane 0.23%, top's own 1.80%); the top's own cells after r21's swap at global route: 8.2% (4,342 of 52,734, flow count, taps left out), about 3.4% over the hierarchy | check-slvt on r14 and r18; r21 global route, 6e7beeb |
-| Scan chains flush in shift mode | all 21 | 21 of 21 on the final netlists, longest 2,191 flops | check-scan-flush on r14 and r18 |
+| Lane utilization, near-square | 54% routed | 53.28% (cells, taps and macros over the core), outline 112.32 x 112.32 um, aspect 1.000 | check-outline on r21 (lane of r20) |
+| Channels between lanes | at most 12 um, power only | 10.08, 9.94 and 10.08 um, no instance in them | check-outline on r21 |
+| SLVT share | at most 25% of cells | 3.31% over the hierarchy (lane 0.37%, top's own 8.29%, after the SLVT swap at the top's global route) | check-slvt on r20 (lane) and r21 (top), 2d76233 |
+| Scan chains flush in shift mode | all 21 | 21 of 21 on the final netlists, longest 2,191 flops | check-scan-flush on r20 and r21 |
 | Coverage, lines and branches | 90% | 100% at both levels, with reasoned exclusions | `signoff run --only coverage` on f283d7e, both levels; r20 (lane) |
 | Mutants | 85% caught, 70% of the control draw | lane 28 of 30 (93.3%), control 17 of 20; top 28 of 30 (93.3%, one more proved equivalent by sign-off), control 19 of 20; three survivors, two of them shown equivalent on the sync window by our own miters (one only at depth 8, under an assumption) | `signoff run --only mutants` on f283d7e, both levels; `tests/formal/prove.sh` |
-| Clock insertion, skew (flat) | 600 ps, 100 ps | flat over 31,705 sinks: insertion 611.3 ps slow, 478.9 typical, 412.2 fast; skew 157.3, 122.2, 110.4 ps (r16: 748.4 ps, 279.1 ps at slow). Lanes 528.9 to 611.3 ps at slow, the top's own sinks 454.0 to 584.5 ps | check-clock-tree on r18 and r14's sign-off runs |
-| Clock-pin slew, typical | 60 ps | lane 42.8 ps (sign-off, SPEF read back); top: sign-off 142.5 ps on 4 of 8,829 pins (worst u_bankport.read_data[416]) | lane r20, 8f3b62b; top r18, c783d33 |
-| Port skew (sign-off), slow | 62.5 ps | top: 51.7 ps (146.8 ps in r16) | r18, c783d33 |
-| Static IR drop at 1.25 x peak power | 3% per rail | VSS 2.540% (top 1.611% plus lane 0.421%, times 1.25), VDD 2.483%, with r14's lane; the lane's own drop after its ECO is 0.376% VSS and 0.386% VDD (r20), within its 0.4% share | check-ir-budget on r14 and r18; lane sign-off r20 |
-| DRC, LVS | clean | lane: drc 3 of 3, lvs 7 of 7 passed; top: drc 3 of 3, lvs 7 of 7 passed | lane r20, 8f3b62b; top r18, c783d33 |
+| Clock insertion, skew (flat) | 600 ps, 100 ps | flat over 31,705 sinks: insertion 642.5 ps slow, 513.8 typical, 444.5 fast; skew 157.5, 138.1, 131.9 ps (r18: 611.3 ps, 157.3 ps); the latest sinks are the output queue's gated registers | check-clock-tree on r20 and r21 sign-off runs |
+| Clock-pin slew, typical | 60 ps | lane 42.8 ps; top 37.6 ps (r18: 142.5 ps on 4 pins) | lane r20, 8f3b62b; top r21, 2d76233 |
+| Port skew (sign-off) | 62.5 ps | top, clk in func mode: 100.6 ps slow, 89.2 typical, 85.0 fast, the output queue's registers late (r18: 51.7 ps at slow) | r21, 2d76233 |
+| Static IR drop at 1.25 x peak power | 3% per rail | VSS 2.491% (top 1.617% plus lane 0.376%, times 1.25), VDD 2.474% | check-ir-budget on r20 (lane) and r21 (top) |
+| DRC, LVS | clean | lane: drc 3 of 3, lvs 7 of 7 passed; top: drc 3 of 3 passed, lvs 6 of 7 (one short, mended by the third ECO round, whose sign-off has not finished) | lane r20, 8f3b62b; top r21, 2d76233 |
 
 ## Closed and open
 
-Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, R4 for the clock change of r16, and T1 from the `overrun` suite); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9 and changed once since for a failing test (f283d7e); the testbench, whose twelve runs pass, the `overrun` suite among them (sustained 3.57 bytes per cycle); mutants at both levels (lane 28 of 30 and top 28 of 30 on f283d7e); gate-level runs of both levels (24 of 24 each); equivalence and the register check of both netlists against their RTL (the lane's distance-base ROM register listed as retimed, r14; the top synthesized with `-nordff`, r16); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order, with every synchronizer's second stage after its first (r08, r16); the top's trunk, balanced branches and tap, with one buffer under each lane's clock pin (r09, r16); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations, finished to GDS, through its ECO stage (66 port buffers, slew, hold, the dist-table SRAM's clock buffer on a strap) and signed off (r19), then rebuilt from synthesis on the RTL of f283d7e and signed off again, SIGNOFF PASS (r20); the top's corridor floorplan (r12); the top routed with no violations, finished to GDS and through a full sign-off run in which rtl, crossings, macros, routing, drc and lvs pass (r16); the top's ECO stage on its routed layout, rerouted clean, with its ports buffered and its port skew within the limit (r18); timing of the views and of the flow's reports on the SPEF read back for each corner, equal to sign-off's (r18); the top rebuilt on the lane of r20 from placement, with its token read registers held at their bus ends and setup at global route repaired by an SLVT swap on the failing paths, routed with no violations in six passes, finished to GDS and rerouted clean after its first ECO round (r21); CI.
+Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, R4 for the clock change of r16, and T1 from the `overrun` suite); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9 and changed once since for a failing test (f283d7e); the testbench, whose twelve runs pass, the `overrun` suite among them (sustained 3.57 bytes per cycle); mutants at both levels (lane 28 of 30 and top 28 of 30 on f283d7e); gate-level runs of both levels (24 of 24 each); equivalence and the register check of both netlists against their RTL (the lane's distance-base ROM register listed as retimed, r14; the top synthesized with `-nordff`, r16); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order, with every synchronizer's second stage after its first (r08, r16); the top's trunk, balanced branches and tap, with one buffer under each lane's clock pin (r09, r16); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations, finished to GDS, through its ECO stage (66 port buffers, slew, hold, the dist-table SRAM's clock buffer on a strap) and signed off (r19), then rebuilt from synthesis on the RTL of f283d7e and signed off again, SIGNOFF PASS (r20); the top's corridor floorplan (r12); the top routed with no violations, finished to GDS and through a full sign-off run in which rtl, crossings, macros, routing, drc and lvs pass (r16); the top's ECO stage on its routed layout, rerouted clean, with its ports buffered and its port skew within the limit (r18); timing of the views and of the flow's reports on the SPEF read back for each corner, equal to sign-off's (r18); the top rebuilt on the lane of r20 from placement, with its token read registers held at their bus ends and setup at global route repaired by an SLVT swap on the failing paths, routed with no violations in six passes, finished to GDS and rerouted clean after its first and second ECO rounds, with setup, hold and flat timing passing in sign-off and slew within its limit (r21); CI.
 
 Open:
 
-- The top's timing after its ECO (r18, sign-off): setup -181.0 ps at slow on 355 endpoints, the worst a stitcher flop to a history SRAM that the tree change clocks about 110 ps ahead of the registers' median, and the stitcher's `pos_add` paths; hold -11.9 ps typical and -20.3 ps fast on 10 stitcher endpoints; 63 slews over 0.32 ns at slow (worst 0.404 ns, 48 of them one stitcher net); four clock pins at 142.5 ps against 60 ps at typical. The top's ECO does not repair setup. These figures rest on the lane before the fix. The top was rebuilt on the lane of r20 from placement through its finish stage (r21, 6e7beeb): global route read -36.2 ps at slow after the SLVT swap (r20: -154.7 ps), the finished layout -2.8 ps at slow on one endpoint, and the first ECO round's layout -1.5 ps at slow and hold -1.3 ps slow, -6.1 ps typical and -17.6 ps fast, with 8 slews over 320 ps at slow (worst 349.3 ps). The misses left are clock misses: a path launched about 110 ps after its capture, and hold into the stitcher's late gated registers. The second ECO round, GDS and sign-off of r21 have not run.
-- The clock tree, flat (check-clock-tree, r18): insertion 611.3 ps at slow against 600, skew 157.3, 122.2 and 110.4 ps against 100. The ECO took out 12 delay buffers (the builder's ahead of the stitcher's gated registers, and three ahead of the lanes) and fed each SRAM's clock buffer from one level up; the SRAMs are now the earliest sinks (454.0 ps). The tree stage now applies the same rule on placement estimates (578a0ca, judged at global route in r20: skew at slow 228.3 ps against 488.5 ps before repair, 162.5 ps after). On r21's finished layout the top's own clock reads 482.4 to 682.0 ps at slow (skew 199.6 ps, flow report), and 484.6 to 640.7 ps (156.1 ps) after the first ECO round took out a 49.8 ps delay buffer ahead of the stitcher's gates; at its global route the output queue's gated registers arrived about 135 ps after the median of the top's sinks, and the header's late launches set the worst setup and hold paths. The targets need more than that (r20): the lane's own spread is 70 ps at slow (the sync window's entry gates late, the fetch slots early), the lanes' pins are reached at about 430 ps at slow where about 350 ps would leave room under 600 ps, and the top's own tree must then fit inside the lanes' window.
-- Own final-layout checks on r14's and r18's sign-off runs: check-flat-timing fails (setup -181.0 ps, hold -20.3 ps flat) and check-clock-tree fails (above); check-outline, check-slvt, check-scan-flush, check-clock-slew (no SDC limits clock-path slew), the four-state check on the final netlists and check-ir-budget (VSS 2.540% at 1.25 times peak, VDD 2.483%) pass. Both failures are rows in `signoff/pending`.
-- `make signoff` and `make views` have not been run from a clean checkout. The lane's layout of r20 was built by `make lane` on an empty build folder; the top's of r18 came from r16's route and r18's ECO, run stage by stage, and is no longer in the build folder. The top's layout of r21 was built by `make top` from global route on, on placement and tree databases from a trial of the same scripts (checked file by file), and its second ECO round has not finished. The rows of `signoff/pending` still give r18's figures, since r21 has not been signed off.
+- The top's sign-off on r21 (2d76233) is SIGNOFF FAIL: lvs found one short, `lane_bank_data[344]` to `res_win_rep_ptr[24]`, where a top M4 wire runs 0.06 um inside lane 2 on the lane's own M4 wire (the lane's abstract leaves its metal under the pin windows open); macros found the top's database holding the lane's early view (obstructions to x = 111.587 um, the final view's to 111.989 um); `reg_rst_n` reaches its synchronizer's first flop beside a buffer. A third ECO round (90cb817) reroutes the wire against the lane's metal, buffers the port and builds the database again from its DEF with the final view; its run and the sign-off after it had not finished when this README was written. The lasting fix for the first is an abstract whose windows leave out the lane's own metal.
+- Port skew of the top's port registers (sign-off, r21): 100.6 ps at slow, 89.2 ps typical and 85.0 ps fast against 62.5 ps. The output queue's gated registers (`u_stitcher.g_queue`) arrive about 100 ps after the port registers' mean: from the tap their clock passes the tap balance's delay buffer, two of the tree builder's delay buffers (the second drives ten gate branches over 100 um) and a leaf buffer before the gate, and each gate's second level takes 50 to 90 ps.
+- The clock tree, flat (check-clock-tree, r21): insertion 642.5 ps at slow against 600, skew 157.5, 138.1 and 131.9 ps against 100, the output queue's gated registers the latest. The lanes' pins are reached at about 425 ps at slow, 55 ps a trunk stage, with the trunk on M4 and M5 where the plan puts it on M6 and M7, and the lane adds 219 to 289 ps. A trial with SLVT trunk buffers came out 44 ps earlier at the tree stage; moving all inner clock nets to M6 and M7 took 100 ps off the insertion at global route but detoured signal nets (setup -1,220 ps), so neither change is committed (r21 record). Three attempts have missed this target (r16, r18's ECO rule, r20's tree-stage rule); it stays open with the figures above.
+- Own final-layout checks on r21's first sign-off run: check-clock-tree fails (above); check-flat-timing (setup +3.8 ps, hold +3.9 ps), check-outline, check-slvt, check-scan-flush, check-clock-slew (no SDC limits clock-path slew), the four-state check on the final netlists and check-ir-budget (VSS 2.491% at 1.25 times peak, VDD 2.474%) pass.
+- `make signoff` and `make views` have not been run from a clean checkout. The lane's layout of r20 was built by `make lane` on an empty build folder. The top's layout of r21 was built by `make top` from global route on, on placement and tree databases from a trial of the same scripts (checked file by file); its second ECO round, the SLVT step and the third round were run as the Makefile's rule runs them, outside make, after the rule had been stopped or extended.
 - The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 18,846 logic cells (r20) against 22,000 at the largest allowed sync depth.
 - Icarus 13 cannot read the stitcher's variable indices into packed arrays, so the four-state X check runs on the synthesized netlists rather than the RTL.
 - The top's mutants check passes, and sign-off notes three survivors. Mutant 25 (rtl/infl_lane_sync.sv line 82, `record` stuck at 1 in one entry's gate enable) and mutant 97 (rtl/infl_lane.sv line 314, `window_open` stuck at 1) cannot change an output, so no test can catch them. `tests/formal/prove.sh` (in CI) proves the first equivalent on the sync window, with a reply's pointer and slot compared under valid (in every cycle they differ, frame 138). The second is proved only on a window of eight entries and under the assumption that no query reaches a lane between an exact start and its next clear; without the assumption the miter fails in frame 6. A bench monitor saw 81 exact starts on lane 3 and no such query over the twelve runs, but the assumption is not proved at the top. Mutant 2 (rtl/infl_lane_ctrl.sv line 370, `phase == P_IDLE` stuck at 1, so `head` follows `alloc_ptr` in every cycle) is new with the fix of f283d7e, which took `head` out of the drain and limit compares. `head` now reaches the resolver only as `res_head`, which the resolver reads for a chunk that started exactly, a few cycles after the start and before the lane can have allocated a token, and for an empty job while the lane is idle, where `head` equals `alloc_ptr` anyway. This is argued, not proved, and no test catches the mutant.
@@ -52,7 +53,7 @@ Open:
   - Mutant 105 (rtl/infl_lane_sync.sv line 153) keeps the window's query queue across a start or flush. Kept queries could matter only at the start of a guessed chunk, and a lane starts one only after its last chunk has been committed. By then its window is closed, and a closed window answers a query every two cycles. At a restart or flush the window is closed, so a kept query is answered as a miss, which the resolver drops (the overrun's tag has changed) or the overrun lane ignores (it has decided). A monitor on the four sync windows found the queue empty at every clear over the twelve runs.
   - Mutant 96 (`window_open` always high) is the top's mutant 97, proved by `tests/formal/prove.sh` only at depth 8 and under an assumption. Each of the five changes the lane's ports, and sign-off's own proof finds a difference at the lane for 21, 96 and 105.
 - An overrun decodes about one symbol every three cycles, where the requirements ask each lane for one symbol every two cycles. A bench monitor on the `overrun` job (run once, not kept in the repository) read 2.99 cycles a symbol, with the overrun lane held 38% of the time at its limit of five window queries in flight, which is shorter than a query's round trip through the resolver and the next lane's window. The job takes 25,171 cycles against the 17,566 of the model's cycle estimate (`model/timing.py` counts two cycles a symbol). Sustained throughput, where overruns are a few symbols long, stays at 3.57 bytes per cycle. The RTL is unchanged for this so far; the likely mend is a credit count that covers the round trip.
-- Sign-off's power for the top reads 150.2 mW (r18) against 76.0 mW in r15, which was not traced.
+- Sign-off's power for the top reads 150.2 mW (r18 and r21) against 76.0 mW in r15, which was not traced.
 - The bench's runs take 47 to 78 s together, depending on the machine's load, over the 40 s that sign-off asks for (a note, not a failure).
 
 ## Layout of the repository
