@@ -97,57 +97,67 @@ def placements(def_text):
     return lanes, units
 
 
-POINT = r"\( (-?\d+|\*) (-?\d+|\*)(?: (-?\d+))? \)"
-
-
 def net_shapes(statement, units):
-    """Rectangles (layer, x0, y0, x1, y1) in microns of one net's routed wiring."""
+    """Rectangles (layer, x0, y0, x1, y1) in microns of one net's routed wiring.
+
+    Each ROUTED or NEW path is read token by token: a point after a point is a wire on the
+    current layer, a via lands pads on both its layers at the current point and moves the path
+    to its other layer, RECT is a patch at the current point, VIRTUAL a jump without metal.
+    OpenDB writes paths either way, one wire or via a statement or chained."""
     shapes = []
     routing = re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]
     for part in routing:
-        part = part.split("+ USE")[0].strip().rstrip(";").strip()
-        tokens = part.split()
+        part = re.split(r"\+ (?:USE|SOURCE|PROPERTY|WEIGHT|SHIELDNET|NONDEFAULTRULE)\b", part)[0]
+        part = part.strip().rstrip(";").strip()
+        tokens = re.findall(r"[()]|[^\s()]+", part)
         if not tokens:
             continue
         layer = tokens[0]
-        rest = part[len(layer):].strip()
-        rest = re.sub(r"^TAPER\s*|^TAPERRULE \S+\s*", "", rest)
-        points = re.findall(POINT, rest)
-        tail = re.sub(POINT, "", rest).strip()
-        if not points:
-            raise ValueError(f"no point in '{part}'")
-        coords = []
+        i = 1
         last = None
-        for x, y, _ in points:
-            x = last[0] if x == "*" else int(x)
-            y = last[1] if y == "*" else int(y)
-            coords.append((x, y))
-            last = (x, y)
-        if layer in LAYERS:
-            half = LAYERS[layer][1] / 2
-        else:
-            half = 0.03
-        if len(coords) == 2:
-            (ax, ay), (bx, by) = coords
-            shapes.append((layer, min(ax, bx) / units - half, min(ay, by) / units - half,
-                           max(ax, bx) / units + half, max(ay, by) / units + half))
-        if tail:
-            fields = tail.split()
-            if fields[0] == "RECT":
-                dx0, dy0, dx1, dy1 = map(int, re.findall(r"-?\d+", tail)[:4])
-                x, y = coords[-1]
+        while i < len(tokens):
+            token = tokens[i]
+            if token in ("TAPER",):
+                i += 1
+            elif token in ("TAPERRULE", "STYLE", "MASK"):
+                i += 2
+            elif token == "(":
+                end = tokens.index(")", i)
+                values = tokens[i + 1:end]
+                if len(values) not in (2, 3):
+                    raise ValueError(f"point not understood in '{part}'")
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                if last is not None:
+                    half = LAYERS[layer][1] / 2 if layer in LAYERS else 0.03
+                    shapes.append((layer, min(last[0], x) / units - half, min(last[1], y) / units - half,
+                                   max(last[0], x) / units + half, max(last[1], y) / units + half))
+                last = (x, y)
+                i = end + 1
+            elif token == "RECT":
+                end = tokens.index(")", i)
+                dx0, dy0, dx1, dy1 = map(int, tokens[i + 2:end])
+                x, y = last
                 shapes.append((layer, (x + dx0) / units, (y + dy0) / units, (x + dx1) / units, (y + dy1) / units))
-            elif fields[0] in VIAS:
-                x, y = coords[-1]
-                for via_layer in VIAS[fields[0]]:
+                i = end + 1
+            elif token == "VIRTUAL":
+                end = tokens.index(")", i)
+                values = tokens[i + 2:end]
+                last = (last[0] if values[0] == "*" else int(values[0]), last[1] if values[1] == "*" else int(values[1]))
+                i = end + 1
+            elif token in VIAS:
+                x, y = last
+                for via_layer in VIAS[token]:
                     shapes.append((via_layer, x / units - VIA_HALF, y / units - VIA_HALF,
                                    x / units + VIA_HALF, y / units + VIA_HALF))
-            elif fields[0] == "VIRTUAL" or fields[0].startswith("VIA"):
-                raise ValueError(f"via or statement not handled: '{part}'")
+                bottom, top = VIAS[token]
+                layer = top if layer == bottom else bottom
+                i += 1
+                # A via may carry an orientation
+                if i < len(tokens) and tokens[i] in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
+                    i += 1
             else:
-                raise ValueError(f"not understood: '{part}'")
-        elif len(coords) != 2:
-            raise ValueError(f"point without a wire or via: '{part}'")
+                raise ValueError(f"'{token}' not understood in '{part}'")
     return shapes
 
 
