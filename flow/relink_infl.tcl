@@ -9,7 +9,8 @@
 # read, so the database is built again from the DEF, with the final LEF.
 # The DEF holds the placement, the wiring, the non-default rules, the power
 # grid and the regions; the global-route guides, which nothing after this
-# step uses, are not kept.
+# step uses, are not kept. The DEF is written again without the third ECO
+# round's obstructions, and the GDS is streamed from it.
 
 source flow/common.tcl
 source flow/reports.tcl
@@ -31,7 +32,28 @@ incr nets $special
 if {[llength [$block getInsts]] != $components || [llength [$block getNets]] != $nets} {
     error "relink: the block has [llength [$block getInsts]] instances and [llength [$block getNets]] nets, the DEF $components and $nets, its special nets included"
 }
+# The third ECO round's obstructions over the lanes' metal go with it
+set removed 0
+if {[file exists $out/lane_edge.tcl]} {
+    source $out/lane_edge.tcl
+    set keep {}
+    foreach keepout $edge_keepouts {
+        lassign $keepout layer x0 y0 x1 y1
+        dict set keep [list $layer [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]] 1
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL"} continue
+        if {[dict exists $keep [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+}
+puts "relink: $removed obstructions of the third ECO round removed, [llength [$block getObstructions]] left"
 write_db $out/final.odb
+write_def $out/final.def
 set ::clock_tree_built 1
 read_sdc $sdc
 source $platform/setRC.tcl
