@@ -76,7 +76,7 @@ puts "eco edge: $edge_count nets on a lane's own metal to reroute, [llength $obs
 # The obstructions stay in the database that the round writes, and the
 # rebuild from the DEF (flow/relink_infl.tcl) takes them out. They cannot
 # go after the round: flow/eco_close.tcl writes the database before its
-# extraction, which orders each net's wires into chained paths, and a
-# database written after that had lost the router's 94,919 patch shapes
-# (43,440 M2 shapes under the minimum area in r21's first run of this round).
+# extraction, and a database written after that had each net as one chained
+# path and had lost the router's 94,919 patch shapes (43,440 M2 shapes under
+# the minimum area in r21's first run of this round).
 source flow/eco_close.tcl

@@ -258,3 +258,24 @@ Own checks on the first sign-off run
     XCHECK PASS: 318 clk and 79 reg_clk samples
 
 Flat timing over both netlists and each lane's SPEF passes for the first time (r18: setup -181.0 ps, hold -20.3 ps). The clock's insertion (642.5 ps at slow, over 31,705 sinks) and skew (157.5 ps) still miss: the latest sinks are the output queue's gated registers, the same that set the port skew above.
+
+Third ECO round: the lanes' edges and a port
+--------------------------------------------
+
+``flow/eco_edge_infl.tcl`` (90cb817, 467e2e2), run as the Makefile's rule runs it after the SLVT step, on twelve threads:
+
+- ``scripts/lane_edge_metal.py`` reads the lane's GDS and LEF and the top's DEF. It takes the lane's metal under its pin windows that touches no pin on its layer (another net's), and lists the top's nets with a wire or via within the layer's spacing of it. On the second round's DEF it found one, the net of the short::
+
+      lane edge: 61 keepout rectangles over 4 lanes; 1734 nets to lane pins checked, 1 on a lane's own metal: lane_bank_data\[344\]
+
+- That net's wires come off, and the lane's metal within 3 um of it, grown by the layer's spacing, is held as 61 obstructions while it is routed again.
+- ``reg_rst_n`` gets a buffer of its own (the legalizer moved it 17.8 um in from the port).
+- ``flow/relink_infl.tcl`` then builds the database again from the DEF with the lane's final view (626 obstruction shapes), takes the round's 61 obstructions out and writes the DEF again.
+- The final DEF is checked once more (``--expect-none``): 0 nets on a lane's own metal.
+
+The reroute of 22 nets ran seven passes (344, 284, 277, 6, 1, 1, 0 violations), 37 min 38 s on twelve threads, peak 35.4 GB. The flow's report on the rebuilt database, SPEF read back for each corner::
+
+    setup_wns_slow_ps 3.9        hold_wns_slow_ps 14.6       hold_wns_typical_ps 12.4       hold_wns_fast_ps 3.9
+    clk      slow      8773 pins, insertion  485.1 to  644.4 ps, skew 159.3 ps, clock-pin slew  45.4 ps
+
+The round's first run wrote its database a second time after the round's extraction, to drop the obstructions, and that database had lost the router's patch shapes. Its DEF had no RECT patch among its nets where the second round's had 94,919, and a one-off KLayout count on its GDS (not kept) found 43,440 M2 shapes under the minimum area (0.000666 um2), 3,444 on M3, 3,993 on M4, 1,666 on M5 and 111 on M6. Before this round the same count found 0 on M2, M3, M5 and M6 and 173 on M4. The sign-off run begun on that layout was stopped after a few minutes, and the round was run again from the second round's layout with the obstructions taken out by the rebuild instead (467e2e2). Its DEF has 94,932 patches, and the same count gives 0, 0, 173, 0, 0 and 0 on M2 to M7. The cause is inferred, not tested on its own: the database written before the extraction keeps the patches (the second round's, written by ``flow/eco_close.tcl`` in that order, and the same database loaded, given the 61 obstructions, cleared of them and written again in a scratch session), while the one written after it has each net as one chained path with no patch.
