@@ -348,5 +348,15 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - -
      - 49.6%
+   * - r21
+     - top
+     - RTL f283d7e, ECO 90cb817 and 467e2e2
+     - third ECO round (one top wire on lane metal rerouted, reg_rst_n buffered, 22 nets in seven passes, 37 min), database rebuilt with the lane's final view, GDS; full sign-off: SIGNOFF FAIL, 24 passed, lvs, macros and electrical failed only on their stale pending rows, routing (a power strap on the lane's bounding-box obstruction), open clocks (port skew 102.2 ps)
+     - +3.9 (sign-off)
+     - 0
+     - +3.9 fast (sign-off)
+     - 0
+     - 0
+     - 49.6%
 
 Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r20 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r20), ``infl_place.png`` the placed top of r21, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS after its second ECO round and the SLVT step (r21, the layout of its first sign-off run).

@@ -1,5 +1,5 @@
-Top rebuilt on the lane of r20: placement, tree, routes and the first ECO round
-==============================================================================
+Top rebuilt on the lane of r20: placement, tree, routes and three ECO rounds
+============================================================================
 
 The top's layout and sign-off were still r18's, built on the lane before the fix of f283d7e. r20 took the top through global route on the new lane (setup -154.7 ps at slow) and stopped there. This run reads why the top missed so far at global route, mends what the reports point at, and takes the top on from its placement with the committed scripts.
 
@@ -279,3 +279,21 @@ The reroute of 22 nets ran seven passes (344, 284, 277, 6, 1, 1, 0 violations), 
     clk      slow      8773 pins, insertion  485.1 to  644.4 ps, skew 159.3 ps, clock-pin slew  45.4 ps
 
 The round's first run wrote its database a second time after the round's extraction, to drop the obstructions, and that database had lost the router's patch shapes. Its DEF had no RECT patch among its nets where the second round's had 94,919, and a one-off KLayout count on its GDS (not kept) found 43,440 M2 shapes under the minimum area (0.000666 um2), 3,444 on M3, 3,993 on M4, 1,666 on M5 and 111 on M6. Before this round the same count found 0 on M2, M3, M5 and M6 and 173 on M4. The sign-off run begun on that layout was stopped after a few minutes, and the round was run again from the second round's layout with the obstructions taken out by the rebuild instead (467e2e2). Its DEF has 94,932 patches, and the same count gives 0, 0, 173, 0, 0 and 0 on M2 to M7. The cause is inferred, not tested on its own: the database written before the extraction keeps the patches (the second round's, written by ``flow/eco_close.tcl`` in that order, and the same database loaded, given the 61 obstructions, cleared of them and written again in a scratch session), while the one written after it has each net as one chained path with no patch.
+
+Final sign-off run
+------------------
+
+``signoff run signoff/infl.toml -j 14 --record`` on the third round's layout (scripts of 467e2e2, ``signoff/pending`` as after the first run), in 68 minutes. It ended ``SIGNOFF FAIL infl (not signed off): 24 passed; failed: macros, routing, lvs, electrical; open: clocks``. Setup +3.9 ps and hold +3.9 ps pass at every corner and mode; drc (3 of 3), placement, power, ir, parasitics, corners, crossings, rtl, gatesim, bench, mutants and levels pass::
+
+    FAIL  lvs          fail pending/shorts: nothing fails under the pending row infl:lvs:shorts: remove the row
+    FAIL  macros       fail pending/lef/infl_lane: nothing fails under the pending row infl:macros:lef/infl_lane: remove the row
+    FAIL  electrical   fail pending/port_buffers: nothing fails under the pending row infl:electrical:port_buffers: remove the row
+    FAIL  routing      fail shorts: 1 shorts: VSS to the obstruction of u_lane2 on M5 at 361.673 210.843 um
+    OPEN  clocks       fail port_skew/func/SS/clk: 0.10215 ns (at most 0.0625), u_stitcher.g_queue[3].word[40]$_DFF_P_/CLK
+                       at 0.5929, mean 0.4908; 201 of 437 port registers over   (TT 90.9 ps, 137 over; FF 86.7 ps, 116 over)
+
+- The short, the lane's early view and ``reg_rst_n`` are mended: lvs, macros and electrical failed only on their pending rows, which are now removed.
+- The routing short is new, and comes from the lane's final view. Its obstructions are the bounding box of the lane's metal on each layer and reach x = 111.989 um in the lane. The top's M5 VSS strap in the channel east of lane 2 (x = 361.662 to 361.782 um, 111.966 um in the lane) overlaps them by 0.023 um. The lane's own M5 metal there ends at 111.912 um (a one-off KLayout probe of the lane's GDS, not kept), 0.054 um from the strap. The early view ended at 111.587 um, and the top's grid was laid against it. This miss is a pending row.
+- Port skew is as before (102.2 ps at slow).
+- The rebuild from the DEF also changed the core area that sign-off reports, from 151,961 to 92,188 um2. The DEF carries the rows but not the floorplan's core area, so the rebuilt database takes the rows' extent, and the flow's utilization figure reads 81.8% where it read 49.6%. Placement passes. The rebuild should set the floorplan's core area again; it does not yet.
+- The run has not been repeated with the three rows removed. The own checks (``make check-final``) were not run again on this run's folder.
