@@ -296,4 +296,11 @@ Final sign-off run
 - The routing short is new, and comes from the lane's final view. Its obstructions are the bounding box of the lane's metal on each layer and reach x = 111.989 um in the lane. The top's M5 VSS strap in the channel east of lane 2 (x = 361.662 to 361.782 um, 111.966 um in the lane) overlaps them by 0.023 um. The lane's own M5 metal there ends at 111.912 um (a one-off KLayout probe of the lane's GDS, not kept), 0.054 um from the strap. The early view ended at 111.587 um, and the top's grid was laid against it. This miss is a pending row.
 - Port skew is as before (102.2 ps at slow).
 - The rebuild from the DEF also changed the core area that sign-off reports, from 151,961 to 92,188 um2. The DEF carries the rows but not the floorplan's core area, so the rebuilt database takes the rows' extent, and the flow's utilization figure reads 81.8% where it read 49.6%. Placement passes. The rebuild should set the floorplan's core area again; it does not yet.
-- The run has not been repeated with the three rows removed. The own checks (``make check-final``) were not run again on this run's folder.
+- The run has not been repeated with the three rows removed.
+
+``make check-final CHECK_JOBS=6`` on this run's folder: seven of eight pass, as on the first run::
+
+    flat_timing: PASS worst setup 3.9 ps (func SS), worst hold 3.9 ps (func FF)
+    clock_tree: FAIL insertion/skew ps SS 644/159, TT 516/140, FF 446/134 [insertion SS; skew SS; skew TT; skew FF]
+
+The other six read as on the first run (outline, SLVT 3.31%, IR VSS 2.491%, scan flush, clock slew, four-state check).

@@ -6,7 +6,7 @@ Llobregat-INFL is a four-lane speculative Deflate decoder for a storage offload 
 
 ![Lane, finished GDS](runs/infl_lane_route.png)
 
-The design is **not signed off**. The RTL was frozen at commit 10cb2c9, and has changed once since, for a failing test: f283d7e mends the lane's drain and limit compares, which hung the lane when a restarted pass ran past 512 tokens (the `overrun` suite, design review row T1). The lane is **signed off** on that RTL: rebuilt from synthesis through its ECO stage, its full `signoff run` (r20, commit 8f3b62b) is SIGNOFF PASS with 28 checks passed. The top was rebuilt on that lane (r21): placement through detailed route by `make top` (6e7beeb), then its ECO stage in three rounds, with an SLVT step for two slew pins and a rebuild of its database with the lane's final view (896fa25, 22157b3, 2d76233, 90cb817, 467e2e2). Its last full `signoff run` (r21, layout of 467e2e2) passes setup (+3.9 ps) and hold (+3.9 ps) at every corner and mode, drc, lvs, macros, electrical, ir, power, crossings, rtl and the rest. Two checks miss: the port registers' clock skew (102.2 ps at slow against 62.5 ps), and routing, where a top power strap overlaps by 0.023 um the bounding-box obstruction of the lane's final view, 0.054 um from the lane's actual metal. Both are rows in `signoff/pending`. The run's verdict is SIGNOFF FAIL all the same, because it still carried three pending rows (lvs, macros, electrical) for misses that the third ECO round had mended, and sign-off fails a row under which nothing fails; the rows are now removed, and the run has not been repeated with them removed. Every miss of that run is a row in `signoff/pending`, and so are the project's own checks that miss. Figures below name their run and commit; the lane's come from r20 and the top's from r21 unless the row says otherwise. Records are in `runs/`.
+The design is **not signed off**. The RTL was frozen at commit 10cb2c9, and has changed once since, for a failing test: f283d7e mends the lane's drain and limit compares, which hung the lane when a restarted pass ran past 512 tokens (the `overrun` suite, design review row T1). The lane is **signed off** on that RTL: rebuilt from synthesis through its ECO stage, its full `signoff run` (r20, commit 8f3b62b) is SIGNOFF PASS with 28 checks passed. The top was rebuilt on that lane (r21): placement through detailed route by `make top` (6e7beeb), then its ECO stage in three rounds, with an SLVT step for two slew pins and a rebuild of its database with the lane's final view (896fa25, 22157b3, 2d76233, 90cb817, 467e2e2). Its last full `signoff run` (r21, layout of 467e2e2) passes setup (+3.9 ps) and hold (+3.9 ps) at every corner and mode, drc, lvs, macros, electrical, ir, power, crossings, rtl and the rest. Two checks miss: the port registers' clock skew (102.2 ps at slow against 62.5 ps), and routing, where a top power strap overlaps by 0.023 um the bounding-box obstruction of the lane's final view, 0.054 um from the lane's actual metal. Both are rows in `signoff/pending`. The run's verdict is SIGNOFF FAIL all the same, because it still carried three pending rows (lvs, macros, electrical) for misses that the third ECO round had mended, and sign-off fails a row under which nothing fails; the rows are now removed, and the run has not been repeated with them removed; with them removed, every miss of the run would be a pending row. Every miss of that run is a row in `signoff/pending`, and so are the project's own checks that miss. Figures below name their run and commit; the lane's come from r20 and the top's from r21 unless the row says otherwise. Records are in `runs/`.
 
 ## Targets and results
 
@@ -15,7 +15,7 @@ Timing before the clock tree uses ideal clocks. Top figures rest on the lane's f
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +32.1 ps; top: sign-off setup slack +3.9 ps (+3.8 ps before the third ECO round; r18: -181.0 ps on 355 endpoints) | lane r20, 8f3b62b; top r21 final sign-off, 467e2e2 |
-| Hold, every corner | no negative slack | lane: sign-off hold slack +6.7 ps; top: sign-off +3.9 ps (fast), every corner and mode passes; flat over both netlists and each lane's SPEF, before the third ECO round: setup +3.8 ps, hold +3.9 ps (r18: -181.0 ps, -20.3 ps) | lane r20, 8f3b62b; top r21 final sign-off, 467e2e2; check-flat-timing on r21's first sign-off run |
+| Hold, every corner | no negative slack | lane: sign-off hold slack +6.7 ps; top: sign-off +3.9 ps (fast), every corner and mode passes; flat over both netlists and each lane's SPEF: setup +3.9 ps, hold +3.9 ps (r18: -181.0 ps, -20.3 ps) | lane r20, 8f3b62b; top r21 final sign-off and check-flat-timing, 467e2e2 |
 | Sustained throughput | at least 3.2 bytes per cycle | 3.5721 | bench `+test=sustained` in the lane's sign-off, r20 (3.57 in r14) |
 | Peak-power run | under 50,000 cycles | 34,583 cycles | bench `+test=peak` in the lane's sign-off, r20 |
 | Lane size, sync depth 64 to 128 | nearest 22,000 cells | 18,846 logic cells at depth 128 (20,234 cells by sign-off's count); 19,036 before f283d7e | r20, 8f3b62b |
@@ -26,7 +26,7 @@ Timing before the clock tree uses ideal clocks. Top figures rest on the lane's f
 | Scan chains flush in shift mode | all 21 | 21 of 21 on the final netlists, longest 2,191 flops | check-scan-flush on r20 and r21 |
 | Coverage, lines and branches | 90% | 100% at both levels, with reasoned exclusions | `signoff run --only coverage` on f283d7e, both levels; r20 (lane) |
 | Mutants | 85% caught, 70% of the control draw | lane 28 of 30 (93.3%), control 17 of 20; top 28 of 30 (93.3%, one more proved equivalent by sign-off), control 19 of 20; three survivors, two of them shown equivalent on the sync window by our own miters (one only at depth 8, under an assumption) | `signoff run --only mutants` on f283d7e, both levels; `tests/formal/prove.sh` |
-| Clock insertion, skew (flat) | 600 ps, 100 ps | flat over 31,705 sinks: insertion 642.5 ps slow, 513.8 typical, 444.5 fast; skew 157.5, 138.1, 131.9 ps (r18: 611.3 ps, 157.3 ps); the latest sinks are the output queue's gated registers | check-clock-tree on r20 and r21 sign-off runs |
+| Clock insertion, skew (flat) | 600 ps, 100 ps | flat over 31,705 sinks: insertion 644.4 ps slow, 515.7 typical, 446.4 fast; skew 159.3, 140.0, 133.9 ps (r18: 611.3 ps, 157.3 ps); the latest sinks are the output queue's gated registers | check-clock-tree on r20 and r21 final sign-off runs |
 | Clock-pin slew, typical | 60 ps | lane 42.8 ps; top 37.6 ps (r18: 142.5 ps on 4 pins) | lane r20, 8f3b62b; top r21, 2d76233 and 467e2e2 |
 | Port skew (sign-off) | 62.5 ps | top, clk in func mode: 102.2 ps slow, 90.9 typical, 86.7 fast, the output queue's registers late (r18: 51.7 ps at slow) | r21 final sign-off, 467e2e2 |
 | Static IR drop at 1.25 x peak power | 3% per rail | VSS 2.491% (top 1.617% plus lane 0.376%, times 1.25), VDD 2.474% | check-ir-budget on r20 (lane) and r21 (top) |
@@ -41,8 +41,8 @@ Open:
 - The top's sign-off: the last full run on r21 (layout of 467e2e2) ended SIGNOFF FAIL only on three pending rows for misses that the third ECO round had mended (one short in lvs, the lane's early view in macros, `reg_rst_n`'s buffer); those rows are removed, and the run has not been repeated without them. The third round reroutes top wires that lie on a lane's own metal, which the lane's abstract leaves open under its pin windows; the lasting fix is an abstract whose windows leave that metal out.
 - Routing (sign-off, r21 final run): one short, VSS to lane 2's obstruction on M5. The top's M5 strap in the channel overlaps by 0.023 um the lane's final view, whose obstructions are the bounding box of its metal (to x = 111.989 um in the lane), where the lane's own M5 metal ends at 111.912 um; the early view that the top's grid was laid against ended at 111.587 um. The rebuild from the DEF also took the core area from the rows (sign-off's core area 92,188 um2 where it was 151,961 um2); it should set the floorplan's core area again.
 - Port skew of the top's port registers (sign-off, r21 final run): 102.2 ps at slow, 90.9 ps typical and 86.7 ps fast against 62.5 ps. The output queue's gated registers (`u_stitcher.g_queue`) arrive about 100 ps after the port registers' mean: from the tap their clock passes the tap balance's delay buffer, two of the tree builder's delay buffers (the second drives ten gate branches over 100 um) and a leaf buffer before the gate, and each gate's second level takes 50 to 90 ps.
-- The clock tree, flat (check-clock-tree, r21): insertion 642.5 ps at slow against 600, skew 157.5, 138.1 and 131.9 ps against 100, the output queue's gated registers the latest. The lanes' pins are reached at about 425 ps at slow, 55 ps a trunk stage, with the trunk on M4 and M5 where the plan puts it on M6 and M7, and the lane adds 219 to 289 ps. A trial with SLVT trunk buffers came out 44 ps earlier at the tree stage; moving all inner clock nets to M6 and M7 took 100 ps off the insertion at global route but detoured signal nets (setup -1,220 ps), so neither change is committed (r21 record). Three attempts have missed this target (r16, r18's ECO rule, r20's tree-stage rule); it stays open, its best insertion r18's 611.3 ps and its best skew r18's 157.3 ps, limited by the output queue's gated branch and the trunk's depth.
-- Own final-layout checks on r21's first sign-off run (before the third ECO round; not run again on the final run): check-clock-tree fails (above); check-flat-timing (setup +3.8 ps, hold +3.9 ps), check-outline, check-slvt, check-scan-flush, check-clock-slew (no SDC limits clock-path slew), the four-state check on the final netlists and check-ir-budget (VSS 2.491% at 1.25 times peak, VDD 2.474%) pass.
+- The clock tree, flat (check-clock-tree, r21 final run): insertion 644.4 ps at slow against 600, skew 159.3, 140.0 and 133.9 ps against 100, the output queue's gated registers the latest. The lanes' pins are reached at about 425 ps at slow, 55 ps a trunk stage, with the trunk on M4 and M5 where the plan puts it on M6 and M7, and the lane adds 219 to 289 ps. A trial with SLVT trunk buffers came out 44 ps earlier at the tree stage; moving all inner clock nets to M6 and M7 took 100 ps off the insertion at global route but detoured signal nets (setup -1,220 ps), so neither change is committed (r21 record). Three attempts have missed this target (r16, r18's ECO rule, r20's tree-stage rule); it stays open, its best insertion r18's 611.3 ps and its best skew r18's 157.3 ps, limited by the output queue's gated branch and the trunk's depth.
+- Own final-layout checks on r21's final sign-off run: check-clock-tree fails (above); check-flat-timing (setup +3.9 ps, hold +3.9 ps), check-outline, check-slvt, check-scan-flush, check-clock-slew (no SDC limits clock-path slew), the four-state check on the final netlists and check-ir-budget (VSS 2.491% at 1.25 times peak, VDD 2.474%) pass.
 - `make signoff` and `make views` have not been run from a clean checkout. The lane's layout of r20 was built by `make lane` on an empty build folder. The top's layout of r21 was built by `make top` from global route on, on placement and tree databases from a trial of the same scripts (checked file by file); its second ECO round, the SLVT step and the third round were run as the Makefile's rule runs them, outside make, after the rule had been stopped or extended, and the stamps of the build folder were then refreshed by hand.
 - The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 18,846 logic cells (r20) against 22,000 at the largest allowed sync depth.
 - Icarus 13 cannot read the stitcher's variable indices into packed arrays, so the four-state X check runs on the synthesized netlists rather than the RTL.
