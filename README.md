@@ -6,7 +6,7 @@ Llobregat-INFL is a four-lane speculative Deflate decoder for a storage offload 
 
 ![Lane, finished GDS](runs/infl_lane_route.png)
 
-The design is **not signed off**. The RTL was frozen at commit 10cb2c9, and has changed once since, for a failing test: f283d7e mends the lane's drain and limit compares, which hung the lane when a restarted pass ran past 512 tokens (the `overrun` suite, design review row T1). The lane is **signed off** on that RTL: rebuilt from synthesis through its ECO stage, its full `signoff run` (r20, commit 8f3b62b) is SIGNOFF PASS with 28 checks passed. The top was rebuilt on that lane (r21): placement through detailed route by `make top` (6e7beeb), then its ECO stage in three rounds, with an SLVT step for two slew pins and a rebuild of its database with the lane's final view (896fa25, 22157b3, 2d76233, 90cb817, 467e2e2). Its last full `signoff run` (r21, layout of 467e2e2) passes setup (+3.9 ps) and hold (+3.9 ps) at every corner and mode, drc, lvs, macros, electrical, ir, power, crossings, rtl and the rest. Two checks miss: the port registers' clock skew (102.2 ps at slow against 62.5 ps), and routing, where a top power strap overlaps by 0.023 um the bounding-box obstruction of the lane's final view, 0.054 um from the lane's actual metal. Both are rows in `signoff/pending`. The run's verdict is SIGNOFF FAIL all the same, because it still carried three pending rows (lvs, macros, electrical) for misses that the third ECO round had mended, and sign-off fails a row under which nothing fails; the rows are now removed, and the run has not been repeated with them removed; with them removed, every miss of the run would be a pending row. Every miss of that run is a row in `signoff/pending`, and so are the project's own checks that miss. Figures below name their run and commit; the lane's come from r20 and the top's from r21 unless the row says otherwise. Records are in `runs/`.
+The design is **not signed off**. The RTL was frozen at commit 10cb2c9, and has changed once since, for a failing test: f283d7e mends the lane's drain and limit compares, which hung the lane when a restarted pass ran past 512 tokens (the `overrun` suite, design review row T1). The lane is **signed off** on that RTL: rebuilt from synthesis through its ECO stage, its full `signoff run` (r20, commit 8f3b62b) is SIGNOFF PASS with 28 checks passed. The top was rebuilt on that lane (r21): placement through detailed route by `make top` (6e7beeb), then its ECO stage in three rounds, with an SLVT step for two slew pins and a rebuild of its database with the lane's final view (896fa25, 22157b3, 2d76233, 90cb817, 467e2e2). Its last full `signoff run` (r21, layout of 467e2e2) passes setup (+3.9 ps) and hold (+3.9 ps) at every corner and mode, drc, lvs, macros, electrical, ir, power, crossings, rtl and the rest. Two checks miss: the port registers' clock skew (102.2 ps at slow against 62.5 ps), and routing, where a top power strap overlaps by 0.023 um the bounding-box obstruction of the lane's final view, 0.054 um from the lane's actual metal. Both are rows in `signoff/pending`. The run's verdict is SIGNOFF FAIL: the routing short had no pending row yet, and three rows (lvs, macros, electrical) still stood for misses that the third ECO round had mended, which sign-off fails as rows under which nothing fails. Those rows are now removed and a row for routing added, so every miss of that run is now a row in `signoff/pending`, as are the project's own checks that miss; the run has not been repeated with the rows so. Figures below name their run and commit; the lane's come from r20 and the top's from r21 unless the row says otherwise. Records are in `runs/`.
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ Closed: the specification, interface and integration notes; the design review ta
 
 Open:
 
-- The top's sign-off: the last full run on r21 (layout of 467e2e2) ended SIGNOFF FAIL only on three pending rows for misses that the third ECO round had mended (one short in lvs, the lane's early view in macros, `reg_rst_n`'s buffer); those rows are removed, and the run has not been repeated without them. The third round reroutes top wires that lie on a lane's own metal, which the lane's abstract leaves open under its pin windows; the lasting fix is an abstract whose windows leave that metal out.
+- The top's sign-off: the last full run on r21 (layout of 467e2e2) ended SIGNOFF FAIL on the routing short below and on three pending rows for misses that the third ECO round had mended (one short in lvs, the lane's early view in macros, `reg_rst_n`'s buffer); those rows are removed, a routing row is added, and the run has not been repeated since. The third round reroutes top wires that lie on a lane's own metal, which the lane's abstract leaves open under its pin windows; the lasting fix is an abstract whose windows leave that metal out.
 - Routing (sign-off, r21 final run): one short, VSS to lane 2's obstruction on M5. The top's M5 strap in the channel overlaps by 0.023 um the lane's final view, whose obstructions are the bounding box of its metal (to x = 111.989 um in the lane), where the lane's own M5 metal ends at 111.912 um; the early view that the top's grid was laid against ended at 111.587 um. The rebuild from the DEF also took the core area from the rows (sign-off's core area 92,188 um2 where it was 151,961 um2); it should set the floorplan's core area again.
 - Port skew of the top's port registers (sign-off, r21 final run): 102.2 ps at slow, 90.9 ps typical and 86.7 ps fast against 62.5 ps. The output queue's gated registers (`u_stitcher.g_queue`) arrive about 100 ps after the port registers' mean: from the tap their clock passes the tap balance's delay buffer, two of the tree builder's delay buffers (the second drives ten gate branches over 100 um) and a leaf buffer before the gate, and each gate's second level takes 50 to 90 ps.
 - The clock tree, flat (check-clock-tree, r21 final run): insertion 644.4 ps at slow against 600, skew 159.3, 140.0 and 133.9 ps against 100, the output queue's gated registers the latest. The lanes' pins are reached at about 425 ps at slow, 55 ps a trunk stage, with the trunk on M4 and M5 where the plan puts it on M6 and M7, and the lane adds 219 to 289 ps. A trial with SLVT trunk buffers came out 44 ps earlier at the tree stage; moving all inner clock nets to M6 and M7 took 100 ps off the insertion at global route but detoured signal nets (setup -1,220 ps), so neither change is committed (r21 record). Three attempts have missed this target (r16, r18's ECO rule, r20's tree-stage rule); it stays open, its best insertion r18's 611.3 ps and its best skew r18's 157.3 ps, limited by the output queue's gated branch and the trunk's depth.
