@@ -562,7 +562,7 @@ Tree stage at the top (r20): the builder's delay buffers are taken out at the tr
 
 Placement and setup at the top's global route (r21): the placer does not know which of the two token read registers belongs beside the lane and which beside the stitcher. At r20's global route both stages of lane 0 sat within 10 um of each other beside the lane, and the 230 um to the stitcher's arrival logic fell into the next cycle, in the worst path. The placement stage now puts each lane-side register at its lane's read data pin and each stitcher-side register among the cells that it feeds, and holds them there through the timing-driven placement. Global-route parasitics read setup about 200 ps worse than the placement estimates that the tree stage repairs against, and repair_timing on them does not finish at the top. Cells on the failing paths now move to their SLVT twins at global route, which keeps every footprint and the route: from the anchored placement this took setup at slow from -210.2 ps to +0.1 ps before hold repair, with about 3,250 cells swapped. What is left is the tree's: at the end of the stage the worst path is a header path launched 133 ps after its capture (-36.2 ps), and after detailed route and the first ECO round setup misses by 1.5 ps on one endpoint, a header path launched about 110 ps after its capture, while hold misses by 17.6 ps at fast into the stitcher's output queue, whose gated registers arrive late (r21).
 
-ECO stage and clock at the top (r21): with setup repaired at global route and two ECO rounds, the top's setup and hold pass in sign-off and flat over both netlists (+3.8 ps and +3.9 ps). What is left is the clock. The output queue's gated registers arrive about 100 ps after the other port registers at slow (port skew 100.6 ps against 62.5 ps) and are the latest sinks of the hierarchy (642.5 ps against 600 ps); their clock passes the tap balance's delay buffer and two of the tree builder's delay buffers before its gates, and each gate's second level takes 50 to 90 ps. The lanes' pins are reached at about 425 ps at slow, 55 ps a trunk stage, and the trunk runs on M4 and M5: the global router's clock layer range applies to every clock net that drives no register, and with M6 to M7 for all of them signal nets detoured (setup -1,220 ps at global route in a trial), although the insertion came down by 100 ps. Next: the trunk routed by script on M6 and M7 before global routing, its buffers in SLVT (44 ps earlier in the same trial), and the queue's gates fed one level up at the tree stage, as the SRAMs are. A third ECO round reroutes top wires that lie on a lane's own metal under the abstract's pin windows; the abstract itself should leave that metal out of its windows.
+ECO stage and clock at the top (r21): with setup repaired at global route and two ECO rounds, the top's setup and hold pass in sign-off and flat over both netlists (+3.8 ps and +3.9 ps). What is left is the clock. The output queue's gated registers arrive about 100 ps after the other port registers at slow (port skew 100.6 ps against 62.5 ps) and are the latest sinks of the hierarchy (642.5 ps against 600 ps); their clock passes the tap balance's delay buffer and two of the tree builder's delay buffers before its gates, and each gate's second level takes 50 to 90 ps. The lanes' pins are reached at about 425 ps at slow, 55 ps a trunk stage, and the trunk runs on M4 and M5: the global router's clock layer range applies to every clock net that drives no register, and with M6 to M7 for all of them signal nets detoured (setup -1,220 ps at global route in a trial), although the insertion came down by 100 ps. Next: the trunk routed by script on M6 and M7 before global routing, its buffers in SLVT (44 ps earlier in the same trial), and the queue's gates fed one level up at the tree stage, as the SRAMs are. A third ECO round reroutes top wires that lie on a lane's own metal under the abstract's pin windows; the abstract itself should leave that metal out of its windows. The top's database now takes the lane's final view at its end (a rebuild from the DEF), and that view's obstructions, one box per layer round all of the lane's metal, reach 0.4 um further east than the early view that the top's grid was laid against, so the channel's M5 strap east of lane 2 overlaps them by 0.023 um (0.054 um from the actual metal). The next top pass should read the lane's final view from its floorplan on, or keep the lane's ECO out of its margin, and the rebuild should set the floorplan's core area again.
 
 Power grid and IR drop
 ----------------------
