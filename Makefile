@@ -283,7 +283,7 @@ $(TOP)/final.odb: $(TOP)/finish.hash
 	@cat $(TOP)/reports/final_summary.txt
 
 $(TOP)/eco.hash: $(TOP)/final.odb FORCE
-	@$(HASH) $@ $(TOP)/finish.hash $(LATE_STAGE) $(ECO_SCRIPTS) flow/eco_clock_infl.tcl flow/eco2_infl.tcl flow/eco_access_infl.txt flow/eco_edge_infl.tcl flow/eco_vt_infl.tcl flow/relink_infl.tcl scripts/lane_edge_metal.py $(LANE)/final.gds scripts/eco_run.sh scripts/stream_gds.py "=$(TOP_ECO_HOLD_MARGIN)"
+	@$(HASH) $@ $(TOP)/finish.hash $(LATE_STAGE) $(ECO_SCRIPTS) flow/eco_clock_infl.tcl flow/eco2_infl.tcl flow/eco_access_infl.txt flow/eco_edge_infl.tcl flow/eco_vt_infl.tcl flow/relink_infl.tcl flow/eco_skew_infl.tcl flow/eco_hold_infl.tcl flow/eco_skew_vt_infl.tcl scripts/lane_edge_metal.py $(LANE)/final.gds scripts/eco_run.sh scripts/stream_gds.py "=$(TOP_ECO_HOLD_MARGIN)"
 
 # The top's ECO runs in rounds: the first mends the tree and the ports on
 # the finished layout, the second repairs setup, far clock sinks and the
@@ -294,10 +294,12 @@ $(TOP)/eco.hash: $(TOP)/final.odb FORCE
 # SLVT driver, which changes no wire (flow/eco_vt_infl.tcl). The database is
 # then built again from the DEF with the lane's final view, the floorplan's
 # core area and the supply shapes off the blocks' obstructions
-# (flow/relink_infl.tcl), and the final DEF is checked against the lanes'
-# metal once more. The port-skew rounds (flow/eco_skew_infl.tcl,
-# flow/eco_hold_infl.tcl) are not in this chain yet: run by hand in r22, they
-# left hold misses at fast.
+# (flow/relink_infl.tcl). A fourth round takes the output queue's clock one
+# stage earlier for sign-off's port skew (flow/eco_skew_infl.tcl), a fifth
+# mends the hold misses that this leaves on scan hops (flow/eco_hold_infl.tcl),
+# and threshold swaps then repair setup into the queue without a reroute
+# (flow/eco_skew_vt_infl.tcl). The final DEF is checked against the lanes'
+# metal once more.
 $(TOP)/eco.done: $(TOP)/eco.hash
 	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(BLOCK_ENV) \
 		scripts/eco_run.sh $(TOP)
@@ -311,10 +313,17 @@ $(TOP)/eco.done: $(TOP)/eco.hash
 		$(OPENROAD) flow/eco_vt_infl.tcl > $(TOP)/eco_vt_infl.log 2>&1 || (tail -30 $(TOP)/eco_vt_infl.log; false)
 	OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
 		$(OPENROAD) flow/relink_infl.tcl > $(TOP)/relink.log 2>&1 || (tail -30 $(TOP)/relink.log; false)
+	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
+		scripts/eco_run.sh $(TOP) flow/eco_skew_infl.tcl
+	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
+		scripts/eco_run.sh $(TOP) flow/eco_hold_infl.tcl
+	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
+		$(OPENROAD) flow/eco_skew_vt_infl.tcl > $(TOP)/eco_skew_vt_infl.log 2>&1 || (tail -30 $(TOP)/eco_skew_vt_infl.log; false)
 	$(STREAM) $(TOP)/final.def $(TOP)/final.gds --top infl --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/infl_lane.lef \
 		--cells $(CELL_GDS) --block $(LANE)/final.gds > $(TOP)/stream.log 2>&1 || (tail -30 $(TOP)/stream.log; false)
 	$(LAYOUT_PYTHON) scripts/lane_edge_metal.py $(LANE)/final.gds $(LANE)/infl_lane.lef $(TOP)/final.def $(TOP)/lane_edge_final.tcl --expect-none
-	@cat $(TOP)/reports/eco2_summary.txt $(TOP)/reports/eco_edge_summary.txt $(TOP)/reports/relink_summary.txt
+	@cat $(TOP)/reports/eco2_summary.txt $(TOP)/reports/eco_edge_summary.txt $(TOP)/reports/relink_summary.txt \
+		$(TOP)/reports/eco_skew_vt_summary.txt
 	cp $(TOP)/eco.hash $@
 
 # Views of both levels, from their finished layouts

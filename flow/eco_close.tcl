@@ -56,6 +56,11 @@ set changed_cells [lmap inst [$block getInsts] {
     if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
     set name
 }]
+# A round may keep the clock tree's wires beside its new cells
+# (::eco_keep_clock_wires): after r22's first fifth round at the top, which
+# rerouted the clock nets beside its cells, the header's launch clocks came
+# 22 ps earlier at fast and hold failed. The lane's rounds leave it unset.
+set keep_clock_wires [expr {[info exists ::eco_keep_clock_wires] && $::eco_keep_clock_wires}]
 set neighbour_nets {}
 foreach name $changed_cells {
     set box [[$block findInst $name] getBBox]
@@ -70,6 +75,7 @@ foreach name $changed_cells {
                 foreach iterm [$other getITerms] {
                     set net [$iterm getNet]
                     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    if {$keep_clock_wires && [$net getSigType] eq "CLOCK"} continue
                     dict set neighbour_nets [$net getName] 1
                 }
             }

@@ -1,10 +1,23 @@
-# The top's fifth ECO round: setup and hold on the fourth round's extracted wires
+# The top's fifth ECO round: hold misses that the fourth round leaves, on its
+# extracted wires.
 #
-# The fourth round repairs on placement estimates for the nets that it
-# changes, and reroutes the nets beside its new cells. In r22 its routed
-# layout read hold -32.3 ps at fast (the resolver's query offsets into
-# res_win_qry_offset, whose rerouted data came out 44 ps faster) and setup
-# -3.1 ps at slow.
+# The fourth round (flow/eco_skew_infl.tcl) takes the output queue's clock
+# and that of four partial-word gates about 60 ps earlier at fast. Scan hops
+# from those registers to registers on other leaves lose as much hold: on
+# r22's layout, g_queue[1].word[8] into g_partial[1].value[5] (scan input)
+# had 32.0 ps at fast, and the next such hop 54.7 ps.
+#
+# Hold buffers go only where hold misses (a margin of 2 ps, not the stage's
+# usual 10): every new cell reroutes the nets of the cells beside it, and
+# each rerouted net moves its own timing. The clock tree's wires beside the
+# new cells are kept (::eco_keep_clock_wires in flow/eco_close.tcl); in
+# r22's first fifth round, clock nets rerouted there lost their non-default
+# rules and came out up to 22 ps earlier, which broke hold in the header.
+# Setup is repaired afterwards by threshold swaps, which need no reroute
+# (flow/eco_skew_vt_infl.tcl). In r23 the round put in two hold buffers (at
+# g_partial[1].value[5]'s scan input, and on the hop from
+# g_partial[6].value[3] towards g_partial[5].value[1]), rerouted 60 nets
+# clean, and hold at fast went from -31.0 to +3.9 ps.
 
 set eco_input $::env(OUT)/final
 set eco_stage eco_hold
@@ -17,11 +30,10 @@ proc eco_parasitics {} {
 }
 eco_parasitics
 
-# Setup by sizing alone, then hold, then slew (as in flow/eco2_infl.tcl)
-repair_timing -setup -setup_margin 10 -max_passes 20 -skip_gate_cloning -skip_buffering -skip_buffer_removal
-repair_hold 12
-estimate_parasitics -placement
-read_eco_parasitics
-repair_design -slew_margin 15 -cap_margin 10
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 2 -max_buffer_percent 1
+set_dont_use $delay_cells
 
+set ::eco_keep_clock_wires 1
 source flow/eco_close.tcl

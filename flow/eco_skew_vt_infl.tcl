@@ -1,0 +1,85 @@
+# The top's step after the fourth ECO round: setup into the output queue by
+# threshold swaps on the round's extracted wires.
+#
+# The fourth round (flow/eco_skew_infl.tcl) takes the output queue's clock
+# earlier, and with it the capture edge of the paths into the queue. On r22's
+# layout the worst of them started at the stitcher's place[111], place[119]
+# and place[123] and had 35.9 to 79.3 ps at slow in sign-off's timing, with
+# two of the hold buffers (HB4xp67, about 110 ps each at slow) that an earlier
+# repair put there while the queue's clock came late. An SLVT twin has the
+# same footprint and pins, so nothing moves, no wire changes and the SPEF
+# stays valid; only the GDS is streamed again (as flow/eco_vt_infl.tcl).
+#
+# repair_timing swaps thresholds alone here (-sequence vt_swap with
+# -match_cell_footprint). A swap speeds every path through the cell, so any
+# swapped cell that then misses hold at some corner goes back. In r23 four
+# inverters went to SLVT (place[111]'s fanout inverter among them), and setup
+# at slow went from -37.7 to +5.4 ps with hold unchanged.
+
+source flow/common.tcl
+source flow/reports.tcl
+source flow/stages.tcl
+set level $::env(LEVEL)
+set out $::env(OUT)
+set sdc $::env(SDC)
+set reports $out/reports
+
+set ::clock_tree_built 1
+load_design $out/final.odb $sdc
+set block [ord::get_db_block]
+foreach corner $corners {
+    read_spef -corner $corner $out/final.spef
+}
+stage_reports eco_skew_vt_before
+
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Setup by threshold swaps alone; the margin covers the flow's timing against
+# sign-off's, which r18 and r21 found equal once the SPEF is read for each
+# corner
+repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -max_passes 20
+
+set swapped {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        error "eco skew vt: repair_timing added a cell, $name"
+    }
+    set before [dict get $masters_before $name]
+    set after [[$inst getMaster] getName]
+    if {$before eq $after} continue
+    if {[[[ord::get_db] findMaster $before] getWidth] != [[$inst getMaster] getWidth]} {
+        error "eco skew vt: $name changed footprint, $before to $after"
+    }
+    dict set swapped $name $before
+    puts "eco skew vt: $name $before to $after"
+}
+if {[llength [$block getInsts]] != [dict size $masters_before]} {
+    error "eco skew vt: repair_timing removed cells"
+}
+
+# A swapped cell whose outputs then miss hold goes back
+dict for {name cell} $swapped {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [get_pins [string map {\\ {}} $name]/[[$iterm getMTerm] getName]]
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < 0} {
+            replace_cell [get_cells [string map {\\ {}} $name]] [lindex [get_lib_cells */$cell] 0]
+            dict unset swapped $name
+            puts "eco skew vt: $name back to $cell, hold slack [format %.1f $slack] ps"
+            break
+        }
+    }
+}
+puts "eco skew vt: [dict size $swapped] cells swapped"
+
+check_placement
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/final.v
+stage_reports eco_skew_vt
