@@ -82,10 +82,23 @@ foreach name $changed_cells {
         }
     }
 }
+# A net whose pins did not change is rerouted only along its global-route
+# guides. A database built again from the DEF (flow/relink_infl.tcl) has none,
+# and the incremental global route then gives none to such a net either: in
+# r23's first runs after the rebuild, 67 nets whose wires a round had taken
+# off (beside new cells, or listed for access) stayed unrouted while the
+# router reported no violation, and sign-off's lvs found them open. Such nets
+# keep their wires.
+set unguided 0
+proc eco_reroutable {net} {
+    if {[llength [$net getGuides]]} { return 1 }
+    incr ::unguided
+    return 0
+}
 set beside 0
 foreach name [dict keys $neighbour_nets] {
     set net [$block findNet $name]
-    if {[$net getWire] eq "NULL"} continue
+    if {[$net getWire] eq "NULL" || ![eco_reroutable $net]} continue
     odb::dbWire_destroy [$net getWire]
     incr beside
     incr touched
@@ -104,6 +117,7 @@ if {[file exists $out/eco_access.txt]} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {![eco_reroutable $net]} continue
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 incr touched
@@ -113,13 +127,24 @@ if {[file exists $out/eco_access.txt]} {
         }
     }
 }
-puts "eco: $touched nets to reroute"
+puts "eco: $touched nets to reroute; $unguided nets without guides keep their wires"
 # The reroute may leave overflow where new cells crowd pins, which the
 # detailed router can still clear, so it does not stop here.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
 if {$touched} {
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
+
+# Every signal net with two pins or more has wires again
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend unrouted [$net getName]
+}
+if {[llength $unrouted]} {
+    error "eco: [llength $unrouted] nets have no wires after the route: [lrange $unrouted 0 9]"
 }
 
 # Fill and the final database

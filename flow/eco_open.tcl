@@ -15,6 +15,16 @@ load_design $eco_input.odb $sdc
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
+# A database built again from the DEF (flow/relink_infl.tcl) has no global
+# connection rules, and the fillers and cells that a round places would stay
+# off the supplies: in r23's first runs after the rebuild, sign-off's grid
+# check found 4,404,682 filler supply pins on no net.
+if {![llength [$block getGlobalConnects]]} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    puts "eco: the database had no global connection rules; VDD and VSS set again"
+}
+
 # Parasitics from the routed layout, one set for every corner
 proc read_eco_parasitics {} {
     if {[file exists $::eco_input.spef]} {
