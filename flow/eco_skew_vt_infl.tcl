@@ -10,11 +10,14 @@
 # same footprint and pins, so nothing moves, no wire changes and the SPEF
 # stays valid; only the GDS is streamed again (as flow/eco_vt_infl.tcl).
 #
-# repair_timing swaps thresholds alone here (-sequence vt_swap with
-# -match_cell_footprint). A swap speeds every path through the cell, so any
-# swapped cell that then misses hold at some corner goes back. In r23 four
-# inverters went to SLVT (place[111]'s fanout inverter among them), and setup
-# at slow went from -37.7 to +5.4 ps with hold unchanged.
+# Each failing path's combinational cells go from RVT or LVT to SLVT, as at
+# the global route (flow/vt_swap.tcl). repair_timing with threshold swaps
+# alone (-sequence vt_swap -match_cell_footprint) served in r23's first run
+# of this step, where it swapped four inverters, but on the rerun's layout
+# it crashed on its first swap in the global router's callback (signal 11 in
+# GlobalRouter::addDirtyNet), with placement estimates under the SPEF or
+# without. A swap speeds every path through the cell, so any swapped cell
+# that then misses hold at some corner goes back.
 
 source flow/common.tcl
 source flow/reports.tcl
@@ -37,16 +40,16 @@ foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Setup by threshold swaps alone; the margin covers the flow's timing against
-# sign-off's, which r18 and r21 found equal once the SPEF is read for each
-# corner
-repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -max_passes 20
+# Setup by threshold swaps alone, on every failing path (the flow's timing
+# with the SPEF read for each corner equalled sign-off's in r18 and r21)
+source flow/vt_swap.tcl
+vt_swap_failing 8
 
 set swapped {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters_before $name]} {
-        error "eco skew vt: repair_timing added a cell, $name"
+        error "eco skew vt: a cell was added, $name"
     }
     set before [dict get $masters_before $name]
     set after [[$inst getMaster] getName]
@@ -58,7 +61,7 @@ foreach inst [$block getInsts] {
     puts "eco skew vt: $name $before to $after"
 }
 if {[llength [$block getInsts]] != [dict size $masters_before]} {
-    error "eco skew vt: repair_timing removed cells"
+    error "eco skew vt: cells were removed"
 }
 
 # A swapped cell whose outputs then miss hold goes back
