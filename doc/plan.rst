@@ -566,6 +566,8 @@ ECO stage and clock at the top (r21): with setup repaired at global route and tw
 
 Port skew at the top (r22): the output queue's gates can be fed from the net of ``delaybuf_11_clk``, one level up, which takes their registers about 90 ps earlier, and a delay cell beside that driver then sets each gate within the window. In the flow's timing this brought the queue from 115.7 ps after the mean to within 46.1 ps at slow. The paths into the queue then lose that much setup, and the ECO's reroute of every net beside a new cell moved other paths' hold by 22 to 44 ps: a resolver path whose rerouted data came out 44 ps faster, and the header's launch clocks, 22 ps earlier after the fifth round's reroute, which by inference took their clock nets without the tree's non-default rules (no clock cell changed). The next attempt keeps clock nets out of that reroute and their rules on, or makes the move at the tree stage, where the repairs that follow see it. The lane's final view is read by the rebuild from the DEF, which now sets the floorplan's core area and cuts the top's supply shapes off the blocks' obstructions (one M5 strap and 21 M6 stubs east of lane 2). The grid script should leave that strap out in the first place.
 
+Port skew at the top (r23): sign-off takes a register's arrival as the midpoint of its late and early arrival, and the mean over the top's 8,761 registers of ``clk``; the flow's rounds of r22 read the late arrival alone. Threshold swaps on the queue's clock could not bring it in at fast. The two leaves that feed the queue's gates (with four partial-word gates beside them) now take the net above ``delaybuf_11``, whose output net of ten leaves over about 100 um reached their inputs with 154 ps of slew; the move adds no cell, reroutes two nets and keeps every gate on those leaves together, so that the scan hops among the four queues keep their hold. In r23's sign-off run the port registers lie within 32.4 ps of the mean at slow (29.4 ps at fast), and the top passes. The setup that the queue loses comes back by threshold swaps on six paths from three registers, and two hold buffers mend the two scan hops that leave the moved registers for others. ECO rounds on the database rebuilt from the DEF must set the supply connection rules again and cannot reroute a net that has no route guides.
+
 Power grid and IR drop
 ----------------------
 

@@ -378,5 +378,25 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 0
      - 49.6%
+   * - r23
+     - top
+     - RTL f283d7e, ECO 059ee54 with eco_open and eco_close of 059ee54 (first pass, by hand)
+     - from r22's layout: the queue's two clock leaves past delaybuf_11 (fourth round, 12 nets), two hold buffers (fifth round, 60 nets), four cells to SLVT; sign-off stopped after 35 min on grid (4,404,682 filler supply pins on no net) and lvs (67 nets open, unrouted by the rounds)
+     - +5.4
+     - 0
+     - +3.9 fast
+     - 0
+     - 0
+     - 49.6%
+   * - r23
+     - top
+     - RTL f283d7e, ECO 05053e0 (fourth and fifth rounds, threshold swaps, by hand as the chain runs them)
+     - from r22's layout: the queue's two clock leaves past delaybuf_11 (2 nets rerouted, three passes, 26 min), two hold buffers (4 nets, two passes), 39 cells to SLVT; GDS; full sign-off: SIGNOFF PASS, 29 passed, port skew 32.4 ps at slow
+     - +3.8 (sign-off)
+     - 0
+     - +3.9 fast (sign-off)
+     - 0
+     - 0
+     - 49.6%
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``, ``r22_top_port_skew.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r20 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r20), ``infl_place.png`` the placed top of r21, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS as signed off in r22 (r21's layout with the rebuild of 6aafe64).
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``, ``r22_top_port_skew.rst``, ``r23_top_port_skew_eco.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r20 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r20), ``infl_place.png`` the placed top of r21, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS as signed off in r23 (SIGNOFF PASS).

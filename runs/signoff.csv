@@ -3,19 +3,19 @@ infl,bench_cycles,34583
 infl,bench_peak_end_ns,43015.3
 infl,bench_peak_start_ns,1286.56
 infl,bench_sustained_bytes_per_cycle,3.5721
-infl,cell_area_um2,7807.02
+infl,cell_area_um2,7807.23
 infl,core_area_um2,151961
 infl,die_area_um2,160254
 infl,excepted_endpoints,368
 infl,exceptions,20
-infl,hold_slack_ns,0.003949
+infl,hold_slack_ns,0.003901
 infl,max_delays_ns,1.25
 infl,period_ns,1.25
-infl,power_mw,150.234
-infl,setup_slack_ns,0.003879
+infl,power_mw,150.228
+infl,setup_slack_ns,0.003804
 infl,synth_cells,46006
 infl,timed_endpoints,41728
-infl,wire_length_um,988105
+infl,wire_length_um,988110
 infl_lane,bench_cycles,34583
 infl_lane,bench_peak_end_ns,43015.3
 infl_lane,bench_peak_start_ns,1286.56
