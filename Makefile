@@ -10,6 +10,11 @@ SHELL := /bin/bash
 .NOTPARALLEL:
 
 THREADS ?= 8
+# Each level's flow runs at a fixed thread count, since the detailed router
+# repeats its result exactly only at the same count: the lane at eight (r20),
+# the top at twelve (r21 to r23). THREADS sets the sign-off runs' jobs.
+LANE_THREADS := 8
+TOP_THREADS := 12
 PYTHON ?= python3
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export THREADS FLOW_HOME PDK_ROOT
@@ -107,7 +112,7 @@ $(LANE)/synth.hash: FORCE
 	@$(HASH) $@ $(LANE_RTL) flow/synth.tcl flow/abc_delay.script scripts/cell_report.py "=$(LANE_RTL)"
 
 $(LANE)/synth.v: $(LANE)/synth.hash
-	LEVEL=infl_lane OUT=$(LANE) BLACKBOXES= RTL_FILES="$(LANE_RTL)" \
+	LEVEL=infl_lane THREADS=$(LANE_THREADS) OUT=$(LANE) BLACKBOXES= RTL_FILES="$(LANE_RTL)" \
 		yosys -q -l $(LANE)/synth.log -c flow/synth.tcl > /dev/null || (tail -20 $(LANE)/synth.log; false)
 	$(PYTHON) scripts/cell_report.py $@ $(LANE)/synth_cells.json --level infl_lane
 
@@ -116,14 +121,14 @@ $(LANE)/floorplan.hash: $(LANE)/synth.v FORCE
 		constraints/infl_lane.func.sdc
 
 $(LANE)/floorplan.odb: $(LANE)/floorplan.hash
-	OUT=$(LANE) $(NO_BLOCKS) $(OPENROAD) flow/floorplan_infl_lane.tcl > $(LANE)/floorplan.log 2>&1 \
+	THREADS=$(LANE_THREADS) OUT=$(LANE) $(NO_BLOCKS) $(OPENROAD) flow/floorplan_infl_lane.tcl > $(LANE)/floorplan.log 2>&1 \
 		|| (tail -30 $(LANE)/floorplan.log; false)
 
 $(LANE)/pdn.hash: $(LANE)/floorplan.odb FORCE
 	@$(HASH) $@ $(LANE)/floorplan.odb $(COMMON) flow/pdn_infl_lane.tcl
 
 $(LANE)/pdn.odb: $(LANE)/pdn.hash
-	OUT=$(LANE) $(NO_BLOCKS) $(OPENROAD) flow/pdn_infl_lane.tcl > $(LANE)/pdn.log 2>&1 \
+	THREADS=$(LANE_THREADS) OUT=$(LANE) $(NO_BLOCKS) $(OPENROAD) flow/pdn_infl_lane.tcl > $(LANE)/pdn.log 2>&1 \
 		|| (tail -30 $(LANE)/pdn.log; false)
 
 $(LANE)/place.hash: $(LANE)/pdn.odb FORCE
@@ -131,7 +136,7 @@ $(LANE)/place.hash: $(LANE)/pdn.odb FORCE
 		flow/scan_infl_lane.tcl flow/pins_infl_lane.tcl constraints/infl_lane.func.sdc constraints/infl_lane.flow.sdc scripts/layout_png.py "=$(LANE_DENSITY)"
 
 $(LANE)/place.odb: $(LANE)/place.hash
-	LEVEL=infl_lane OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc DENSITY=$(LANE_DENSITY) $(NO_BLOCKS) \
+	LEVEL=infl_lane THREADS=$(LANE_THREADS) OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc DENSITY=$(LANE_DENSITY) $(NO_BLOCKS) \
 		$(OPENROAD) flow/place.tcl > $(LANE)/place.log 2>&1 || (tail -30 $(LANE)/place.log; false)
 	$(LAYOUT_PYTHON) scripts/layout_png.py $(LANE)/reports/place_geometry.csv $(LANE)/reports/place.png
 	@cat $(LANE)/reports/place_summary.txt
@@ -141,7 +146,7 @@ $(LANE)/cts.hash: $(LANE)/place.odb FORCE
 		constraints/infl_lane.func.sdc constraints/infl_lane.flow.sdc "=$(LANE_HOLD_MARGIN)"
 
 $(LANE)/cts.odb: $(LANE)/cts.hash
-	LEVEL=infl_lane OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(NO_BLOCKS) \
+	LEVEL=infl_lane THREADS=$(LANE_THREADS) OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(NO_BLOCKS) \
 		$(OPENROAD) flow/cts.tcl > $(LANE)/cts.log 2>&1 || (tail -30 $(LANE)/cts.log; false)
 	@cat $(LANE)/reports/cts_summary.txt $(LANE)/reports/cts_clock.txt
 
@@ -149,7 +154,7 @@ $(LANE)/groute.hash: $(LANE)/cts.odb FORCE
 	@$(HASH) $@ $(LANE)/cts.odb $(LATE_STAGE) flow/groute.tcl "=$(LANE_HOLD_MARGIN)"
 
 $(LANE)/groute.odb: $(LANE)/groute.hash
-	LEVEL=infl_lane OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(NO_BLOCKS) \
+	LEVEL=infl_lane THREADS=$(LANE_THREADS) OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(NO_BLOCKS) \
 		$(OPENROAD) flow/groute.tcl > $(LANE)/groute.log 2>&1 || (tail -30 $(LANE)/groute.log; false)
 	sed -n '/Final congestion report/,/^Total/p' $(LANE)/groute.log > $(LANE)/reports/groute_layers.txt
 	@cat $(LANE)/reports/groute_layers.txt $(LANE)/reports/groute_summary.txt
@@ -158,7 +163,7 @@ $(LANE)/route.hash: $(LANE)/groute.odb FORCE
 	@$(HASH) $@ $(LANE)/groute.odb $(LATE_STAGE) flow/droute.tcl
 
 $(LANE)/route.odb: $(LANE)/route.hash
-	LEVEL=infl_lane OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc CORNERS="$(CORNERS)" $(NO_BLOCKS) \
+	LEVEL=infl_lane THREADS=$(LANE_THREADS) OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc CORNERS="$(CORNERS)" $(NO_BLOCKS) \
 		$(OPENROAD) flow/droute.tcl > $(LANE)/droute.log 2>&1 || (tail -30 $(LANE)/droute.log; false)
 	@cat $(LANE)/reports/droute_summary.txt
 
@@ -166,7 +171,7 @@ $(LANE)/finish.hash: $(LANE)/route.odb FORCE
 	@$(HASH) $@ $(LANE)/route.odb $(LATE_STAGE) flow/finish.tcl scripts/stream_gds.py
 
 $(LANE)/final.odb: $(LANE)/finish.hash
-	LEVEL=infl_lane OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc CORNERS="$(CORNERS)" $(NO_BLOCKS) \
+	LEVEL=infl_lane THREADS=$(LANE_THREADS) OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc CORNERS="$(CORNERS)" $(NO_BLOCKS) \
 		$(OPENROAD) flow/finish.tcl > $(LANE)/finish.log 2>&1 || (tail -30 $(LANE)/finish.log; false)
 	$(STREAM) $(LANE)/final.def $(LANE)/final.gds --top infl_lane --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
 		--cells $(CELL_GDS) > $(LANE)/stream.log 2>&1 || (tail -30 $(LANE)/stream.log; false)
@@ -182,7 +187,7 @@ $(LANE)/eco.hash: $(LANE)/final.odb FORCE
 	@$(HASH) $@ $(LANE)/finish.hash $(LATE_STAGE) $(ECO_SCRIPTS) flow/eco_access_infl_lane.txt scripts/eco_run.sh scripts/stream_gds.py "=$(LANE_HOLD_MARGIN)"
 
 $(LANE)/eco.done: $(LANE)/eco.hash
-	LEVEL=infl_lane OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(NO_BLOCKS) \
+	LEVEL=infl_lane THREADS=$(LANE_THREADS) OUT=$(LANE) SDC=constraints/infl_lane.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(LANE_HOLD_MARGIN) $(NO_BLOCKS) \
 		scripts/eco_run.sh $(LANE)
 	$(STREAM) $(LANE)/final.def $(LANE)/final.gds --top infl_lane --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) \
 		--cells $(CELL_GDS) > $(LANE)/stream.log 2>&1 || (tail -30 $(LANE)/stream.log; false)
@@ -194,7 +199,7 @@ $(LANE)/abstract.hash: $(LANE_DONE) FORCE
 
 $(LANE_VIEWS) &: $(LANE)/abstract.hash
 	for corner in slow typical fast; do \
-		OUT=$(LANE) CORNERS=$$corner $(NO_BLOCKS) $(OPENROAD) flow/abstract.tcl > $(LANE)/abstract_$$corner.log 2>&1 \
+		THREADS=$(LANE_THREADS) OUT=$(LANE) CORNERS=$$corner $(NO_BLOCKS) $(OPENROAD) flow/abstract.tcl > $(LANE)/abstract_$$corner.log 2>&1 \
 			|| { tail -30 $(LANE)/abstract_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/lef_pin_windows.py $(LANE)/infl_lane.lef
@@ -205,7 +210,7 @@ $(EARLY)/abstract.hash: $(LANE)/final.odb FORCE
 
 $(EARLY_VIEWS) &: $(EARLY)/abstract.hash
 	for corner in slow typical fast; do \
-		OUT=$(EARLY) DATABASE=$(LANE)/finish.odb CORNERS=$$corner $(NO_BLOCKS) $(OPENROAD) flow/abstract.tcl \
+		THREADS=$(LANE_THREADS) OUT=$(EARLY) DATABASE=$(LANE)/finish.odb CORNERS=$$corner $(NO_BLOCKS) $(OPENROAD) flow/abstract.tcl \
 			> $(EARLY)/abstract_$$corner.log 2>&1 || { tail -30 $(EARLY)/abstract_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/lef_pin_windows.py $(EARLY)/infl_lane.lef
@@ -216,7 +221,7 @@ $(TOP)/synth.hash: FORCE
 	@$(HASH) $@ $(TOP_RTL) flow/synth.tcl flow/abc_delay.script scripts/cell_report.py "=$(TOP_RTL)" "=$(TOP_SYNTH_ARGS)"
 
 $(TOP)/synth.v: $(TOP)/synth.hash
-	LEVEL=infl OUT=$(TOP) BLACKBOXES=infl_lane RTL_FILES="$(TOP_RTL)" SYNTH_ARGS="$(TOP_SYNTH_ARGS)" \
+	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) BLACKBOXES=infl_lane RTL_FILES="$(TOP_RTL)" SYNTH_ARGS="$(TOP_SYNTH_ARGS)" \
 		yosys -q -l $(TOP)/synth.log -c flow/synth.tcl > /dev/null || (tail -20 $(TOP)/synth.log; false)
 	$(PYTHON) scripts/cell_report.py $@ $(TOP)/synth_cells.json --level infl
 
@@ -225,14 +230,14 @@ $(TOP)/floorplan.hash: $(TOP)/synth.v $(EARLY_VIEWS) FORCE
 		constraints/infl.func.sdc
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash
-	OUT=$(TOP) $(EARLY_ENV) $(OPENROAD) flow/floorplan_infl.tcl > $(TOP)/floorplan.log 2>&1 \
+	THREADS=$(TOP_THREADS) OUT=$(TOP) $(EARLY_ENV) $(OPENROAD) flow/floorplan_infl.tcl > $(TOP)/floorplan.log 2>&1 \
 		|| (tail -30 $(TOP)/floorplan.log; false)
 
 $(TOP)/pdn.hash: $(TOP)/floorplan.odb FORCE
 	@$(HASH) $@ $(TOP)/floorplan.odb $(COMMON) flow/pdn_infl.tcl
 
 $(TOP)/pdn.odb: $(TOP)/pdn.hash
-	OUT=$(TOP) $(EARLY_ENV) $(OPENROAD) flow/pdn_infl.tcl > $(TOP)/pdn.log 2>&1 \
+	THREADS=$(TOP_THREADS) OUT=$(TOP) $(EARLY_ENV) $(OPENROAD) flow/pdn_infl.tcl > $(TOP)/pdn.log 2>&1 \
 		|| (tail -30 $(TOP)/pdn.log; false)
 
 $(TOP)/place.hash: $(TOP)/pdn.odb FORCE
@@ -240,7 +245,7 @@ $(TOP)/place.hash: $(TOP)/pdn.odb FORCE
 		flow/scan_infl.tcl flow/pins_infl.tcl constraints/infl.func.sdc constraints/infl.flow.sdc scripts/layout_png.py "=$(TOP_DENSITY)"
 
 $(TOP)/place.odb: $(TOP)/place.hash
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc DENSITY=$(TOP_DENSITY) $(EARLY_ENV) \
+	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc DENSITY=$(TOP_DENSITY) $(EARLY_ENV) \
 		$(OPENROAD) flow/place.tcl > $(TOP)/place.log 2>&1 || (tail -30 $(TOP)/place.log; false)
 	$(LAYOUT_PYTHON) scripts/layout_png.py $(TOP)/reports/place_geometry.csv $(TOP)/reports/place.png
 	@cat $(TOP)/reports/place_summary.txt
@@ -250,7 +255,7 @@ $(TOP)/cts.hash: $(TOP)/place.odb FORCE
 		constraints/infl.func.sdc constraints/infl.flow.sdc "=$(TOP_HOLD_MARGIN)"
 
 $(TOP)/cts.odb: $(TOP)/cts.hash
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(EARLY_ENV) \
+	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(EARLY_ENV) \
 		$(OPENROAD) flow/cts.tcl > $(TOP)/cts.log 2>&1 || (tail -30 $(TOP)/cts.log; false)
 	@cat $(TOP)/reports/cts_summary.txt $(TOP)/reports/cts_clock.txt
 
@@ -258,7 +263,7 @@ $(TOP)/groute.hash: $(TOP)/cts.odb FORCE
 	@$(HASH) $@ $(TOP)/cts.odb $(LATE_STAGE) flow/groute.tcl flow/vt_swap.tcl "=$(TOP_HOLD_MARGIN)"
 
 $(TOP)/groute.odb: $(TOP)/groute.hash
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(EARLY_ENV) \
+	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) $(EARLY_ENV) \
 		$(OPENROAD) flow/groute.tcl > $(TOP)/groute.log 2>&1 || (tail -30 $(TOP)/groute.log; false)
 	sed -n '/Final congestion report/,/^Total/p' $(TOP)/groute.log > $(TOP)/reports/groute_layers.txt
 	@cat $(TOP)/reports/groute_layers.txt $(TOP)/reports/groute_summary.txt
@@ -267,7 +272,7 @@ $(TOP)/route.hash: $(TOP)/groute.odb FORCE
 	@$(HASH) $@ $(TOP)/groute.odb $(LATE_STAGE) flow/droute.tcl "=$(TOP_DROUTE_ITERS)"
 
 $(TOP)/route.odb: $(TOP)/route.hash
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" DROUTE_END_ITER=$(TOP_DROUTE_ITERS) $(EARLY_ENV) \
+	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" DROUTE_END_ITER=$(TOP_DROUTE_ITERS) $(EARLY_ENV) \
 		$(OPENROAD) flow/droute.tcl > $(TOP)/droute.log 2>&1 || (tail -30 $(TOP)/droute.log; false)
 	@cat $(TOP)/reports/droute_summary.txt
 
@@ -275,7 +280,7 @@ $(TOP)/finish.hash: $(TOP)/route.odb $(LANE_DONE) $(LANE_VIEWS) FORCE
 	@$(HASH) $@ $(TOP)/route.odb $(LANE)/final.gds $(LANE_VIEWS) $(LATE_STAGE) flow/finish.tcl scripts/stream_gds.py
 
 $(TOP)/final.odb: $(TOP)/finish.hash
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
+	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
 		$(OPENROAD) flow/finish.tcl > $(TOP)/finish.log 2>&1 || (tail -30 $(TOP)/finish.log; false)
 	$(STREAM) $(TOP)/final.def $(TOP)/final.gds --top infl --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/infl_lane.lef \
 		--cells $(CELL_GDS) --block $(LANE)/final.gds > $(TOP)/stream.log 2>&1 || (tail -30 $(TOP)/stream.log; false)
@@ -301,23 +306,23 @@ $(TOP)/eco.hash: $(TOP)/final.odb FORCE
 # (flow/eco_skew_vt_infl.tcl). The final DEF is checked against the lanes'
 # metal once more.
 $(TOP)/eco.done: $(TOP)/eco.hash
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(BLOCK_ENV) \
+	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(BLOCK_ENV) \
 		scripts/eco_run.sh $(TOP)
 	cp $(TOP)/final.odb $(TOP)/eco1.odb; cp $(TOP)/final.spef $(TOP)/eco1.spef
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(BLOCK_ENV) \
+	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(BLOCK_ENV) \
 		scripts/eco_run.sh $(TOP) flow/eco2_infl.tcl
 	$(LAYOUT_PYTHON) scripts/lane_edge_metal.py $(LANE)/final.gds $(LANE)/infl_lane.lef $(TOP)/final.def $(TOP)/lane_edge.tcl
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
+	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
 		scripts/eco_run.sh $(TOP) flow/eco_edge_infl.tcl
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
+	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
 		$(OPENROAD) flow/eco_vt_infl.tcl > $(TOP)/eco_vt_infl.log 2>&1 || (tail -30 $(TOP)/eco_vt_infl.log; false)
-	OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
+	THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
 		$(OPENROAD) flow/relink_infl.tcl > $(TOP)/relink.log 2>&1 || (tail -30 $(TOP)/relink.log; false)
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
+	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
 		scripts/eco_run.sh $(TOP) flow/eco_skew_infl.tcl
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
+	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
 		scripts/eco_run.sh $(TOP) flow/eco_hold_infl.tcl
-	LEVEL=infl OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
+	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
 		$(OPENROAD) flow/eco_skew_vt_infl.tcl > $(TOP)/eco_skew_vt_infl.log 2>&1 || (tail -30 $(TOP)/eco_skew_vt_infl.log; false)
 	$(STREAM) $(TOP)/final.def $(TOP)/final.gds --top infl --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/infl_lane.lef \
 		--cells $(CELL_GDS) --block $(LANE)/final.gds > $(TOP)/stream.log 2>&1 || (tail -30 $(TOP)/stream.log; false)
@@ -336,7 +341,7 @@ views: $(LANE)/eco.done $(LANE_VIEWS) $(TOP)/eco.done
 	done
 	cp $(LANE_VIEWS) $(VIEWS)/
 	for corner in slow typical fast; do \
-		OUT=$(TOP) DESIGN=infl CORNERS=$$corner $(BLOCK_ENV) $(OPENROAD) flow/abstract.tcl > $(TOP)/abstract_$$corner.log 2>&1 \
+		THREADS=$(TOP_THREADS) OUT=$(TOP) DESIGN=infl CORNERS=$$corner $(BLOCK_ENV) $(OPENROAD) flow/abstract.tcl > $(TOP)/abstract_$$corner.log 2>&1 \
 			|| { tail -30 $(TOP)/abstract_$$corner.log; exit 1; }; \
 		cp $(TOP)/infl_$$corner.lib $(VIEWS)/; \
 	done
