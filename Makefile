@@ -287,9 +287,6 @@ $(TOP)/final.odb: $(TOP)/finish.hash
 	cp $(TOP)/final.odb $(TOP)/finish.odb; cp $(TOP)/final.spef $(TOP)/finish.spef
 	@cat $(TOP)/reports/final_summary.txt
 
-$(TOP)/eco.hash: $(TOP)/final.odb FORCE
-	@$(HASH) $@ $(TOP)/finish.hash $(LATE_STAGE) $(ECO_SCRIPTS) flow/eco_clock_infl.tcl flow/eco2_infl.tcl flow/eco_access_infl.txt flow/eco_edge_infl.tcl flow/eco_vt_infl.tcl flow/relink_infl.tcl flow/eco_skew_infl.tcl flow/eco_hold_infl.tcl flow/eco_skew_vt_infl.tcl scripts/lane_edge_metal.py $(LANE)/final.gds scripts/eco_run.sh scripts/stream_gds.py "=$(TOP_ECO_HOLD_MARGIN)"
-
 # The top's ECO runs in rounds: the first mends the tree and the ports on
 # the finished layout, the second repairs setup, far clock sinks and the
 # SRAMs' clock arrival on the first round's extracted wires (eco1.odb, a copy
@@ -305,31 +302,99 @@ $(TOP)/eco.hash: $(TOP)/final.odb FORCE
 # and threshold swaps then repair setup into the queue without a reroute
 # (flow/eco_skew_vt_infl.tcl). The final DEF is checked against the lanes'
 # metal once more.
-$(TOP)/eco.done: $(TOP)/eco.hash
-	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(BLOCK_ENV) \
-		scripts/eco_run.sh $(TOP)
+#
+# Each round has its own stamp (build/infl/eco_ROUND.hash, .done) and keeps
+# its layout (build/infl/eco_ROUND/), so that a chain cut short, as by the end
+# of a session, goes on from the last finished round; a round reruns when its
+# own scripts or any earlier round's result change.
+TOP_ECO_COMMON := $(LATE_STAGE) $(ECO_SCRIPTS) flow/eco_access_infl.txt scripts/eco_run.sh scripts/eco_snapshot.sh \
+	"=$(TOP_ECO_HOLD_MARGIN)"
+TOP_ECO_ENV = LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV)
+SNAPSHOT := bash scripts/eco_snapshot.sh $(TOP)
+
+$(TOP)/eco_r1.hash: $(TOP)/final.odb FORCE
+	@$(HASH) $@ $(TOP)/finish.hash $(TOP_ECO_COMMON) flow/eco_clock_infl.tcl
+
+$(TOP)/eco_r1.done: $(TOP)/eco_r1.hash
+	$(TOP_ECO_ENV) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) scripts/eco_run.sh $(TOP)
 	cp $(TOP)/final.odb $(TOP)/eco1.odb; cp $(TOP)/final.spef $(TOP)/eco1.spef
-	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(BLOCK_ENV) \
-		scripts/eco_run.sh $(TOP) flow/eco2_infl.tcl
+	$(SNAPSHOT) save r1
+	cp $< $@
+
+$(TOP)/eco_r2.hash: $(TOP)/eco_r1.done FORCE
+	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco2_infl.tcl
+
+$(TOP)/eco_r2.done: $(TOP)/eco_r2.hash
+	$(TOP_ECO_ENV) HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) scripts/eco_run.sh $(TOP) flow/eco2_infl.tcl
+	$(SNAPSHOT) save r2
+	cp $< $@
+
+$(TOP)/eco_edge.hash: $(TOP)/eco_r2.done FORCE
+	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_edge_infl.tcl scripts/lane_edge_metal.py $(LANE)/final.gds
+
+$(TOP)/eco_edge.done: $(TOP)/eco_edge.hash
+	$(SNAPSHOT) restore r2
 	$(LAYOUT_PYTHON) scripts/lane_edge_metal.py $(LANE)/final.gds $(LANE)/infl_lane.lef $(TOP)/final.def $(TOP)/lane_edge.tcl
-	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
-		scripts/eco_run.sh $(TOP) flow/eco_edge_infl.tcl
-	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
-		$(OPENROAD) flow/eco_vt_infl.tcl > $(TOP)/eco_vt_infl.log 2>&1 || (tail -30 $(TOP)/eco_vt_infl.log; false)
-	THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
-		$(OPENROAD) flow/relink_infl.tcl > $(TOP)/relink.log 2>&1 || (tail -30 $(TOP)/relink.log; false)
-	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
-		scripts/eco_run.sh $(TOP) flow/eco_skew_infl.tcl
-	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
-		scripts/eco_run.sh $(TOP) flow/eco_hold_infl.tcl
-	LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV) \
-		$(OPENROAD) flow/eco_skew_vt_infl.tcl > $(TOP)/eco_skew_vt_infl.log 2>&1 || (tail -30 $(TOP)/eco_skew_vt_infl.log; false)
+	$(TOP_ECO_ENV) scripts/eco_run.sh $(TOP) flow/eco_edge_infl.tcl
+	$(SNAPSHOT) save edge
+	cp $< $@
+
+$(TOP)/eco_vt.hash: $(TOP)/eco_edge.done FORCE
+	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_vt_infl.tcl
+
+$(TOP)/eco_vt.done: $(TOP)/eco_vt.hash
+	$(SNAPSHOT) restore edge
+	$(TOP_ECO_ENV) $(OPENROAD) flow/eco_vt_infl.tcl > $(TOP)/eco_vt_infl.log 2>&1 || (tail -30 $(TOP)/eco_vt_infl.log; false)
+	$(SNAPSHOT) save vt
+	cp $< $@
+
+$(TOP)/eco_relink.hash: $(TOP)/eco_vt.done FORCE
+	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/relink_infl.tcl $(TOP)/floorplan.odb
+
+$(TOP)/eco_relink.done: $(TOP)/eco_relink.hash
+	$(SNAPSHOT) restore vt
+	$(TOP_ECO_ENV) $(OPENROAD) flow/relink_infl.tcl > $(TOP)/relink.log 2>&1 || (tail -30 $(TOP)/relink.log; false)
+	$(SNAPSHOT) save relink
+	cp $< $@
+
+$(TOP)/eco_skew.hash: $(TOP)/eco_relink.done FORCE
+	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_skew_infl.tcl
+
+$(TOP)/eco_skew.done: $(TOP)/eco_skew.hash
+	$(SNAPSHOT) restore relink
+	$(TOP_ECO_ENV) scripts/eco_run.sh $(TOP) flow/eco_skew_infl.tcl
+	$(SNAPSHOT) save skew
+	cp $< $@
+
+$(TOP)/eco_hold.hash: $(TOP)/eco_skew.done FORCE
+	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_hold_infl.tcl
+
+$(TOP)/eco_hold.done: $(TOP)/eco_hold.hash
+	$(SNAPSHOT) restore skew
+	$(TOP_ECO_ENV) scripts/eco_run.sh $(TOP) flow/eco_hold_infl.tcl
+	$(SNAPSHOT) save hold
+	cp $< $@
+
+$(TOP)/eco_skewvt.hash: $(TOP)/eco_hold.done FORCE
+	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_skew_vt_infl.tcl flow/vt_swap.tcl
+
+$(TOP)/eco_skewvt.done: $(TOP)/eco_skewvt.hash
+	$(SNAPSHOT) restore hold
+	$(TOP_ECO_ENV) $(OPENROAD) flow/eco_skew_vt_infl.tcl > $(TOP)/eco_skew_vt_infl.log 2>&1 || (tail -30 $(TOP)/eco_skew_vt_infl.log; false)
+	$(SNAPSHOT) save skewvt
+	cp $< $@
+
+$(TOP)/eco.hash: $(TOP)/eco_skewvt.done FORCE
+	@$(HASH) $@ $< scripts/stream_gds.py scripts/lane_edge_metal.py $(LANE)/final.gds $(LANE)/infl_lane.lef
+
+$(TOP)/eco.done: $(TOP)/eco.hash
+	$(SNAPSHOT) restore skewvt
 	$(STREAM) $(TOP)/final.def $(TOP)/final.gds --top infl --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/infl_lane.lef \
 		--cells $(CELL_GDS) --block $(LANE)/final.gds > $(TOP)/stream.log 2>&1 || (tail -30 $(TOP)/stream.log; false)
 	$(LAYOUT_PYTHON) scripts/lane_edge_metal.py $(LANE)/final.gds $(LANE)/infl_lane.lef $(TOP)/final.def $(TOP)/lane_edge_final.tcl --expect-none
 	@cat $(TOP)/reports/eco2_summary.txt $(TOP)/reports/eco_edge_summary.txt $(TOP)/reports/relink_summary.txt \
 		$(TOP)/reports/eco_skew_vt_summary.txt
-	cp $(TOP)/eco.hash $@
+	cp $< $@
 
 # Views of both levels, from their finished layouts
 VIEWS := build/views
