@@ -300,8 +300,11 @@ $(TOP)/final.odb: $(TOP)/finish.hash
 # stage earlier for sign-off's port skew (flow/eco_skew_infl.tcl), a fifth
 # mends the hold misses that this leaves on scan hops (flow/eco_hold_infl.tcl),
 # and threshold swaps then repair setup into the queue without a reroute
-# (flow/eco_skew_vt_infl.tcl). The final DEF is checked against the lanes'
-# metal once more.
+# (flow/eco_skew_vt_infl.tcl). Clock buffers that bring the top's sinks more
+# than the skew limit ahead of the lanes' latest sink then become RVT, again
+# without a reroute (flow/eco_clock_vt_infl.tcl, with the floor that
+# scripts/clock_floor.py takes from the flow's flat timing). The final DEF is
+# checked against the lanes' metal once more.
 #
 # Each round has its own stamp (build/infl/eco_ROUND.hash, .done) and keeps
 # its layout (build/infl/eco_ROUND/), so that a chain cut short, as by the end
@@ -384,16 +387,29 @@ $(TOP)/eco_skewvt.done: $(TOP)/eco_skewvt.hash
 	$(SNAPSHOT) save skewvt
 	cp $< $@
 
-$(TOP)/eco.hash: $(TOP)/eco_skewvt.done FORCE
+$(TOP)/eco_clockvt.hash: $(TOP)/eco_skewvt.done FORCE
+	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_clock_vt_infl.tcl scripts/clock_floor.py scripts/clock_tree.tcl \
+		scripts/flat_design.tcl $(LANE)/final.v $(LANE)/final.spef
+
+$(TOP)/eco_clockvt.done: $(TOP)/eco_clockvt.hash
+	$(SNAPSHOT) restore skewvt
+	$(PYTHON) scripts/clock_floor.py $(TOP)/final.v $(TOP)/final.spef $(LANE)/final.v $(LANE)/final.spef \
+		$(TOP)/clock_floor $(TOP)/clock_floor.txt
+	$(TOP_ECO_ENV) CLOCK_FLOOR=$(TOP)/clock_floor.txt $(OPENROAD) flow/eco_clock_vt_infl.tcl > $(TOP)/eco_clock_vt_infl.log 2>&1 \
+		|| (tail -30 $(TOP)/eco_clock_vt_infl.log; false)
+	$(SNAPSHOT) save clockvt
+	cp $< $@
+
+$(TOP)/eco.hash: $(TOP)/eco_clockvt.done FORCE
 	@$(HASH) $@ $< scripts/stream_gds.py scripts/lane_edge_metal.py $(LANE)/final.gds $(LANE)/infl_lane.lef
 
 $(TOP)/eco.done: $(TOP)/eco.hash
-	$(SNAPSHOT) restore skewvt
+	$(SNAPSHOT) restore clockvt
 	$(STREAM) $(TOP)/final.def $(TOP)/final.gds --top infl --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/infl_lane.lef \
 		--cells $(CELL_GDS) --block $(LANE)/final.gds > $(TOP)/stream.log 2>&1 || (tail -30 $(TOP)/stream.log; false)
 	$(LAYOUT_PYTHON) scripts/lane_edge_metal.py $(LANE)/final.gds $(LANE)/infl_lane.lef $(TOP)/final.def $(TOP)/lane_edge_final.tcl --expect-none
 	@cat $(TOP)/reports/eco2_summary.txt $(TOP)/reports/eco_edge_summary.txt $(TOP)/reports/relink_summary.txt \
-		$(TOP)/reports/eco_skew_vt_summary.txt
+		$(TOP)/reports/eco_skew_vt_summary.txt $(TOP)/reports/eco_clock_vt_summary.txt
 	cp $< $@
 
 # Views of both levels, from their finished layouts
