@@ -568,6 +568,8 @@ Port skew at the top (r22): the output queue's gates can be fed from the net of 
 
 Port skew at the top (r23): sign-off takes a register's arrival as the midpoint of its late and early arrival, and the mean over the top's 8,761 registers of ``clk``; the flow's rounds of r22 read the late arrival alone. Threshold swaps on the queue's clock could not bring it in at fast. The two leaves that feed the queue's gates (with four partial-word gates beside them) now take the net above ``delaybuf_11``, whose output net of ten leaves over about 100 um reached their inputs with 154 ps of slew; the move adds no cell, reroutes two nets and keeps every gate on those leaves together, so that the scan hops among the four queues keep their hold. In r23's sign-off run the port registers lie within 32.4 ps of the mean at slow (29.4 ps at fast), and the top passes. The setup that the queue loses comes back by threshold swaps on six paths from three registers, and two hold buffers mend the two scan hops that leave the moved registers for others. ECO rounds on the database rebuilt from the DEF must set the supply connection rules again and cannot reroute a net that has no route guides.
 
+Flat clock skew at the top (r24): the lanes' latest sink sets the end of the flat spread (600.0 ps at slow), and the top's own sinks spread over more than 100 ps by themselves (476.2 to 580.6 ps), so the top's early sinks are made later rather than the lanes earlier. The last ECO step swaps LVT clock buffers of the top to their RVT twins, nearest to the earliest sink first, until no top sink lies more than 98 ps before the lanes' latest one at any corner; the trunk above the lanes is left alone, and a swap that costs setup, hold or clock slew goes back. The floors come from the flat check's own script run on the flow's netlists and SPEF. A swap keeps footprint and wires, so only the GDS changes. On r23's layout 80 buffers moved the top's earliest sink at slow from 476.2 to 502.2 ps (flat skew 97.7 ps), and setup rose from +3.8 to +9.0 ps, since the swaps delay the capture clock of the worst paths as well.
+
 Power grid and IR drop
 ----------------------
 

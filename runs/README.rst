@@ -398,5 +398,35 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 0
      - 0
      - 49.6%
+   * - r24
+     - top
+     - RTL f283d7e, ECO 456f717 (clock threshold step, by hand)
+     - from r23's layout: 80 LVT clock buffers to RVT, no cell moved and no wire changed, GDS; full sign-off: SIGNOFF PASS, 29 passed, port skew 37.9 ps at slow; own checks 8 of 8, flat clock skew 97.7 / 86.0 / 84.1 ps
+     - +9.0 (sign-off)
+     - 0
+     - +5.8 fast (sign-off)
+     - 0
+     - 0
+     - 49.6%
+   * - r24
+     - lane
+     - RTL f283d7e, flow cc5a319 (make signoff, clean clone, empty build folder)
+     - synthesis to finish, then the ECO stage; every figure equal to r20's (finish +31.4 ps, hold +4.2 ps fast)
+     - +16.8 (global route); +31.4 (finish)
+     - 0
+     - +7.7 fast (global route); +4.2 fast (finish)
+     - 0
+     - 0
+     - 53.2%
+   * - r24
+     - top
+     - RTL f283d7e, flow 075c692 (make signoff, clean clone, empty build folder)
+     - synthesis, floorplan, grid, placement and tree, each report equal to r21's; global route onward still running at the end of the session
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 49.5%
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``, ``r22_top_port_skew.rst``, ``r23_top_port_skew_eco.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r20 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r20), ``infl_place.png`` the placed top of r21, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS as signed off in r23 (SIGNOFF PASS).
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``, ``r22_top_port_skew.rst``, ``r23_top_port_skew_eco.rst``, ``r24_top_clock_skew_and_rebuild.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r20 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r20), ``infl_place.png`` the placed top of r21, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS as signed off in r24 (SIGNOFF PASS).

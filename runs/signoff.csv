@@ -8,11 +8,11 @@ infl,core_area_um2,151961
 infl,die_area_um2,160254
 infl,excepted_endpoints,368
 infl,exceptions,20
-infl,hold_slack_ns,0.003901
+infl,hold_slack_ns,0.005812
 infl,max_delays_ns,1.25
 infl,period_ns,1.25
-infl,power_mw,150.228
-infl,setup_slack_ns,0.003804
+infl,power_mw,150.21
+infl,setup_slack_ns,0.009044
 infl,synth_cells,46006
 infl,timed_endpoints,41728
 infl,wire_length_um,988110

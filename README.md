@@ -6,7 +6,7 @@ Llobregat-INFL is a four-lane speculative Deflate decoder for a storage offload 
 
 ![Lane, finished GDS](runs/infl_lane_route.png)
 
-Both levels are **signed off** by the sign-off command: the lane's full `signoff run` (r20, commit 8f3b62b) and the top's (r23, flow of commit 05053e0) each end SIGNOFF PASS, the lane with 28 checks passed and the top with 29. Some of the requirements' own targets are still open beside sign-off, first among them the flat clock tree's insertion and skew (see "Closed and open"). The RTL was frozen at commit 10cb2c9, and has changed once since, for a failing test: f283d7e mends the lane's drain and limit compares, which hung the lane when a restarted pass ran past 512 tokens (the `overrun` suite, design review row T1). The lane was rebuilt from synthesis through its ECO stage on that RTL (r20). The top was rebuilt on that lane (r21): placement through detailed route by `make top` (6e7beeb), then its ECO stage in three rounds, with an SLVT step for two slew pins and a rebuild of its database from the DEF with the lane's final view (896fa25, 22157b3, 2d76233, 90cb817, 467e2e2). r22 made the rebuild set the floorplan's core area and cut the top's supply shapes off the blocks' obstructions (6aafe64), which left port skew as the one open item (102.2 ps at slow against 62.5 ps). r23 moved the output queue's two clock leaves one stage up the tree with no new cell, put two hold buffers on the scan hops that this broke and swapped 39 cells on the queue's setup paths to SLVT (059ee54, cd7bf1b, 05053e0): port skew is now 32.4 ps at slow, setup +3.8 ps and hold +3.9 ps, and the top's full `signoff run` passes. The three r23 steps were run by hand as the Makefile's chain runs them, on r22's layout; `make signoff` has not been run from a clean checkout. Figures below name their run and commit; the lane's come from r20 and the top's from r23 unless the row says otherwise. Records are in `runs/`.
+Both levels are **signed off** by the sign-off command: the lane's full `signoff run` (r20, commit 8f3b62b) and the top's (r24, flow of commit 456f717) each end SIGNOFF PASS, the lane with 28 checks passed and the top with 29, and all eight of the project's own final-layout checks pass on those runs (r24), the flat clock tree's insertion and skew among them. What is still open is listed under "Closed and open", first among it a rebuild of both levels by `make signoff` from a clean checkout, which r24 began and which has not yet reached the end. The RTL was frozen at commit 10cb2c9, and has changed once since, for a failing test: f283d7e mends the lane's drain and limit compares, which hung the lane when a restarted pass ran past 512 tokens (the `overrun` suite, design review row T1). The lane was rebuilt from synthesis through its ECO stage on that RTL (r20). The top was rebuilt on that lane (r21): placement through detailed route by `make top` (6e7beeb), then its ECO stage in three rounds, with an SLVT step for two slew pins and a rebuild of its database from the DEF with the lane's final view (896fa25, 22157b3, 2d76233, 90cb817, 467e2e2). r22 made the rebuild set the floorplan's core area and cut the top's supply shapes off the blocks' obstructions (6aafe64), which left port skew as the one open item (102.2 ps at slow against 62.5 ps). r23 moved the output queue's two clock leaves one stage up the tree with no new cell, put two hold buffers on the scan hops that this broke and swapped 39 cells on the queue's setup paths to SLVT (059ee54, cd7bf1b, 05053e0): port skew is now 32.4 ps at slow, setup +3.8 ps and hold +3.9 ps, and the top's full `signoff run` passes. r24 added a last ECO step that swaps 80 of the top's LVT clock buffers to RVT, so that no top sink arrives more than 100 ps before the lanes' latest (456f717): the flat skew is 97.7, 86.0 and 84.1 ps at slow, typical and fast, setup +9.0 ps, hold +5.8 ps and port skew 37.9 ps, and the top's full `signoff run` passes again. The steps of r23 and r24 were run by hand, as the Makefile's chain runs them, on r22's and r23's layouts; `make signoff` is running from a clean checkout (r24) and has not finished. Figures below name their run and commit; the lane's come from r20 and the top's from r24 unless the row says otherwise. Records are in `runs/`.
 
 ## Targets and results
 
@@ -14,34 +14,34 @@ Timing before the clock tree uses ideal clocks. Top figures rest on the lane's f
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +32.1 ps; top: sign-off setup slack +3.8 ps (r22: +3.9 ps; r18: -181.0 ps on 355 endpoints) | lane r20, 8f3b62b; top r23 sign-off, 05053e0 |
-| Hold, every corner | no negative slack | lane: sign-off hold slack +6.7 ps; top: sign-off +3.9 ps (fast), every corner and mode passes; flat over both netlists and each lane's SPEF: setup +3.8 ps, hold +3.9 ps (r18: -181.0 ps, -20.3 ps) | lane r20, 8f3b62b; top r23 sign-off and check-flat-timing, 05053e0 |
+| Core clock, slow corner | 1.25 ns, no negative slack | lane: sign-off setup slack +32.1 ps; top: sign-off setup slack +9.0 ps (r23: +3.8 ps; r18: -181.0 ps on 355 endpoints) | lane r20, 8f3b62b; top r24 sign-off, 456f717 |
+| Hold, every corner | no negative slack | lane: sign-off hold slack +6.7 ps; top: sign-off +5.8 ps (fast), every corner and mode passes; flat over both netlists and each lane's SPEF: setup +9.0 ps, hold +5.8 ps (r23: +3.8 ps, +3.9 ps; r18: -181.0 ps, -20.3 ps) | lane r20, 8f3b62b; top r24 sign-off and check-flat-timing, 456f717 |
 | Sustained throughput | at least 3.2 bytes per cycle | 3.5721 | bench `+test=sustained` in the lane's sign-off, r20 (3.57 in r14) |
 | Peak-power run | under 50,000 cycles | 34,583 cycles | bench `+test=peak` in the lane's sign-off, r20 |
 | Lane size, sync depth 64 to 128 | nearest 22,000 cells | 18,846 logic cells at depth 128 (20,234 cells by sign-off's count); 19,036 before f283d7e | r20, 8f3b62b |
 | Top's own logic | at most 48,000 logic cells (1.5 x 32,000) | 43,106 | r04, 11f18a5 |
-| Lane utilization, near-square | 54% routed | 53.28% (cells, taps and macros over the core), outline 112.32 x 112.32 um, aspect 1.000 | check-outline on r23 (lane of r20) |
-| Channels between lanes | at most 12 um, power only | 10.08, 9.94 and 10.08 um, no instance in them | check-outline on r23 |
+| Lane utilization, near-square | 54% routed | 53.28% (cells, taps and macros over the core), outline 112.32 x 112.32 um, aspect 1.000 | check-outline on r24 (lane of r20) |
+| Channels between lanes | at most 12 um, power only | 10.08, 9.94 and 10.08 um, no instance in them | check-outline on r24 |
 | SLVT share | at most 25% of cells | 3.33% over the hierarchy (lane 0.37%, top's own 8.37%, after the SLVT swaps at the top's global route and ECO) | check-slvt on r20 (lane) and r23 (top) |
 | Scan chains flush in shift mode | all 21 | 21 of 21 on the final netlists, longest 2,191 flops | check-scan-flush on r20 and r22 |
 | Coverage, lines and branches | 90% | 100% at both levels, with reasoned exclusions | `signoff run --only coverage` on f283d7e, both levels; r20 (lane) |
 | Mutants | 85% caught, 70% of the control draw | lane 28 of 30 (93.3%), control 17 of 20; top 28 of 30 (93.3%, one more proved equivalent by sign-off), control 19 of 20; three survivors, two of them shown equivalent on the sync window by our own miters (one only at depth 8, under an assumption) | `signoff run --only mutants` on f283d7e, both levels; `tests/formal/prove.sh` |
-| Clock insertion, skew (flat) | 600 ps, 100 ps | flat over 31,705 sinks: insertion 600.0 ps slow (599.97, the latest a sink inside lane 1), 471.8 typical, 401.0 fast; skew 123.7, 104.3, 95.1 ps, the earliest sinks the stitcher's partial words that r23 moved with the queue (r22: 644.4 ps and 159.3 ps at slow) | check-clock-tree on r20 (lane) and r23 (top) sign-off runs |
+| Clock insertion, skew (flat) | 600 ps, 100 ps | flat over 31,705 sinks: insertion 600.0 ps slow (599.97, the latest a sink inside lane 1), 471.8 typical, 401.0 fast; skew 97.7, 86.0, 84.1 ps after 80 of the top's clock buffers went to RVT (r23: 123.7, 104.3, 95.1 ps; r22: 644.4 ps and 159.3 ps at slow) | check-clock-tree on r20 (lane) and r24 (top) sign-off runs, 456f717 |
 | Clock-pin slew, typical | 60 ps | lane 42.8 ps; top 37.6 ps (r18: 142.5 ps on 4 pins) | lane r20, 8f3b62b; top r21, 2d76233 and 467e2e2 |
-| Port skew (sign-off) | 62.5 ps | top, clk in func mode: 32.4 ps slow, 29.3 typical, 29.4 fast, 0 of 437 port registers over (r22: 102.2, 90.9 and 86.7 ps, the output queue late) | r23 sign-off, 05053e0 |
-| Static IR drop at 1.25 x peak power | 3% per rail | VSS 2.491% (top 1.617% plus lane 0.376%, times 1.25), VDD 2.474% | check-ir-budget on r20 (lane) and r23 (top) |
-| DRC, LVS | clean | lane: drc 3 of 3, lvs 7 of 7 passed; top: drc 3 of 3 and lvs 7 of 7 passed, routing with no open, short or violation | lane r20, 8f3b62b; top r23 sign-off, 05053e0 |
+| Port skew (sign-off) | 62.5 ps | top, clk in func mode: 37.9 ps slow, 31.2 typical, 28.4 fast, 0 of 437 port registers over (r23: 32.4, 29.3 and 29.4 ps; r22: 102.2, 90.9 and 86.7 ps, the output queue late) | r24 sign-off, 456f717 |
+| Static IR drop at 1.25 x peak power | 3% per rail | VSS 2.491% (top 1.617% plus lane 0.376%, times 1.25), VDD 2.474% | check-ir-budget on r20 (lane) and r24 (top) |
+| DRC, LVS | clean | lane: drc 3 of 3, lvs 7 of 7 passed; top: drc 3 of 3 and lvs 7 of 7 passed, routing with no open, short or violation | lane r20, 8f3b62b; top r24 sign-off, 456f717 |
 
 ## Closed and open
 
-Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, R4 for the clock change of r16, and T1 from the `overrun` suite); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9 and changed once since for a failing test (f283d7e); the testbench, whose twelve runs pass, the `overrun` suite among them (sustained 3.57 bytes per cycle); mutants at both levels (lane 28 of 30 and top 28 of 30 on f283d7e); gate-level runs of both levels (24 of 24 each); equivalence and the register check of both netlists against their RTL (the lane's distance-base ROM register listed as retimed, r14; the top synthesized with `-nordff`, r16); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order, with every synchronizer's second stage after its first (r08, r16); the top's trunk, balanced branches and tap, with one buffer under each lane's clock pin (r09, r16); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations, finished to GDS, through its ECO stage (66 port buffers, slew, hold, the dist-table SRAM's clock buffer on a strap) and signed off (r19), then rebuilt from synthesis on the RTL of f283d7e and signed off again, SIGNOFF PASS (r20); the top's corridor floorplan (r12); the top routed with no violations, finished to GDS and through a full sign-off run in which rtl, crossings, macros, routing, drc and lvs pass (r16); the top's ECO stage on its routed layout, rerouted clean, with its ports buffered and its port skew within the limit (r18); timing of the views and of the flow's reports on the SPEF read back for each corner, equal to sign-off's (r18); the top rebuilt on the lane of r20 from placement, with its token read registers held at their bus ends and setup at global route repaired by an SLVT swap on the failing paths, routed with no violations in six passes, finished to GDS and rerouted clean after its first and second ECO rounds, with setup, hold and flat timing passing in sign-off and slew within its limit, and a third round that mended the one short, the lane's view in the top's database and `reg_rst_n`'s buffer (r21); the rebuild from the DEF with the floorplan's core area and the top's supply shapes cut off the blocks' obstructions, which cleared the top's last routing short (r22); the top's LEF and Liberty views in `make views` (r22); port skew at the top, with the output queue's clock leaves one stage up the tree, two hold buffers and threshold swaps on the queue's setup paths, all in the Makefile's ECO chain, and the top's full sign-off run, SIGNOFF PASS with 29 checks passed (r23); CI.
+Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, R4 for the clock change of r16, and T1 from the `overrun` suite); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9 and changed once since for a failing test (f283d7e); the testbench, whose twelve runs pass, the `overrun` suite among them (sustained 3.57 bytes per cycle); mutants at both levels (lane 28 of 30 and top 28 of 30 on f283d7e); gate-level runs of both levels (24 of 24 each); equivalence and the register check of both netlists against their RTL (the lane's distance-base ROM register listed as retimed, r14; the top synthesized with `-nordff`, r16); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order, with every synchronizer's second stage after its first (r08, r16); the top's trunk, balanced branches and tap, with one buffer under each lane's clock pin (r09, r16); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations, finished to GDS, through its ECO stage (66 port buffers, slew, hold, the dist-table SRAM's clock buffer on a strap) and signed off (r19), then rebuilt from synthesis on the RTL of f283d7e and signed off again, SIGNOFF PASS (r20); the top's corridor floorplan (r12); the top routed with no violations, finished to GDS and through a full sign-off run in which rtl, crossings, macros, routing, drc and lvs pass (r16); the top's ECO stage on its routed layout, rerouted clean, with its ports buffered and its port skew within the limit (r18); timing of the views and of the flow's reports on the SPEF read back for each corner, equal to sign-off's (r18); the top rebuilt on the lane of r20 from placement, with its token read registers held at their bus ends and setup at global route repaired by an SLVT swap on the failing paths, routed with no violations in six passes, finished to GDS and rerouted clean after its first and second ECO rounds, with setup, hold and flat timing passing in sign-off and slew within its limit, and a third round that mended the one short, the lane's view in the top's database and `reg_rst_n`'s buffer (r21); the rebuild from the DEF with the floorplan's core area and the top's supply shapes cut off the blocks' obstructions, which cleared the top's last routing short (r22); the top's LEF and Liberty views in `make views` (r22); port skew at the top, with the output queue's clock leaves one stage up the tree, two hold buffers and threshold swaps on the queue's setup paths, all in the Makefile's ECO chain, and the top's full sign-off run, SIGNOFF PASS with 29 checks passed (r23); the flat clock tree's skew, by threshold swaps on 80 of the top's clock buffers in the chain's last step, with the top's full sign-off run SIGNOFF PASS again and all eight of the project's own final-layout checks passing (r24); each level's flow pinned to its thread count, and a stamp and a kept layout for each of the top's ECO rounds (r24); CI.
 
 Open:
 
 - The flow around the top's rebuild from the DEF: the third ECO round reroutes top wires that lie on a lane's own metal, which the lane's abstract leaves open under its pin windows; the lasting fix is an abstract whose windows leave that metal out. The rebuild cuts the top's M5 strap east of lane 2 back off the lane's bounding-box obstruction; the grid script should leave it out in the first place. The rebuilt database has no global connection rules and no route guides, so the rounds after it set the rules again and keep the wires of nets that they cannot reroute (cd7bf1b); a rebuild that kept both would let them reroute neighbours as the earlier rounds do.
-- The clock tree, flat (check-clock-tree on the r23 sign-off run): skew 123.7 ps at slow and 104.3 ps typical against 100 (95.1 ps fast passes); insertion 600.0 ps at slow (599.97 ps, the latest a sink inside lane 1) now meets 600 (r22: 644.4 ps and 159.3 ps). Moving the output queue's clock one stage up (r23) took the queue off the late end; the earliest sinks are now the stitcher's partial words that moved with it (476.2 ps at slow). The lanes' pins are reached at about 425 ps at slow, 55 ps a trunk stage, with the trunk on M4 and M5 where the plan puts it on M6 and M7, and the lane adds 219 to 289 ps. A trial with SLVT trunk buffers came out 44 ps earlier at the tree stage; moving all inner clock nets to M6 and M7 took 100 ps off the insertion at global route but detoured signal nets (setup -1,220 ps), so neither change is committed (r21 record). Three attempts missed this target before r23 (r16, r18's ECO rule, r20's tree-stage rule); it stays open on skew, its best figures r23's.
-- Own final-layout checks on r23's sign-off run (`make check-final`): check-clock-tree fails on skew (above); check-flat-timing (setup +3.8 ps, hold +3.9 ps), check-outline, check-slvt (top's own 8.37%), check-scan-flush, check-clock-slew (no SDC limits clock-path slew), the four-state check on the final netlists and check-ir-budget (VSS 2.491% at 1.25 times peak, VDD 2.474%) pass.
-- `make signoff` and `make views` have not been run from a clean checkout. `make views` now also writes the top's LEF and one Liberty view a corner, each corner in a session of its own; only the fast corner was tried, on r21's layout. The lane's layout of r20 was built by `make lane` on an empty build folder. The top's layout of r21 was built by `make top` from global route on, on placement and tree databases from a trial of the same scripts (checked file by file); its second ECO round, the SLVT step and the third round were run as the Makefile's rule runs them, outside make, after the rule had been stopped or extended, and the stamps of the build folder were then refreshed by hand. The rebuild of r22 was applied to r21's rebuilt DEF once more, where the chain applies it once to the SLVT step's DEF. The port-skew steps of r23 (fourth round, fifth round, threshold swaps) were run by hand, as the chain now runs them, on r22's layout, and the stamps `build/infl/eco.hash`, `build/infl/eco.done` and the lane's `eco.hash` and `eco.done` were written for the committed scripts by hand; the lane's ECO was not rerun after the change to `flow/eco_close.tcl`, whose new behaviour the lane's rounds do not take (argued in the r23 record).
+- The clock tree, flat: closed in r24 (skew 97.7, 86.0 and 84.1 ps, insertion 600.0, 471.8 and 401.0 ps), but with little room. Insertion at slow is 599.97 ps against 600, set by a sink inside lane 1 behind the trunk, which the swaps leave alone; the lanes' pins are reached at about 330 ps at slow, with the trunk on M4 and M5 where the plan puts it on M6 and M7. A trial with SLVT trunk buffers came out 44 ps earlier at the tree stage, and moving all inner clock nets to M6 and M7 took 100 ps off the insertion at global route but detoured signal nets (setup -1,220 ps), so neither change is committed (r21 record). Any later change that makes the lanes' clock later breaks insertion, and any that makes the top's sinks earlier breaks skew, until the trunk is raised.
+- Own final-layout checks on r24's sign-off run (`make check-final`), all eight pass: check-flat-timing (setup +9.0 ps, hold +5.8 ps), check-clock-tree (above), check-outline, check-slvt (top's own 8.37%), check-scan-flush, check-clock-slew (no SDC limits clock-path slew, so it has nothing to hold), the four-state check on the final netlists and check-ir-budget (VSS 2.491% at 1.25 times peak, VDD 2.474%). signoff/pending holds no row.
+- `make signoff` and `make views` have not yet run to the end from a clean checkout. r24 started `make signoff` in a clean clone of the repository on an empty build folder (lane stages at cc5a319, everything after at 075c692 and 456f717, which change no rule of the stages already run). The lane's synthesis, placement, tree, global route, detailed route and finish repeated r20's figures exactly (setup +16.8 ps at global route, 11,615 to 0 violations in seven passes, finish +31.4 ps and +4.2 ps), and its ECO stage followed r20's course as far as it had run when this was written (6,662, 1,086 and 835 violations in its first reroute passes); the lane's early views are byte for byte those that r21's top was built on, and the top's synthesis, placement and tree repeated r21's reports line for line. The run goes on from its stamps in the next session: the top's route, finish and ECO rounds, the views, both sign-off runs and the own checks. Until it ends, the signed-off layouts are those of r20 (lane, built by `make lane` on an empty build folder) and r24 (top, whose steps after r21's `make top` were run by hand as the chain runs them, on r21's to r23's layouts; see the r21 to r24 records). `make views` writes the top's LEF and one Liberty view a corner, each corner in a session of its own; only the fast corner was tried, on r21's layout.
 - The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 18,846 logic cells (r20) against 22,000 at the largest allowed sync depth.
 - Icarus 13 cannot read the stitcher's variable indices into packed arrays, so the four-state X check runs on the synthesized netlists rather than the RTL.
 - The top's mutants check passes, and sign-off notes three survivors. Mutant 25 (rtl/infl_lane_sync.sv line 82, `record` stuck at 1 in one entry's gate enable) and mutant 97 (rtl/infl_lane.sv line 314, `window_open` stuck at 1) cannot change an output, so no test can catch them. `tests/formal/prove.sh` (in CI) proves the first equivalent on the sync window, with a reply's pointer and slot compared under valid (in every cycle they differ, frame 138). The second is proved only on a window of eight entries and under the assumption that no query reaches a lane between an exact start and its next clear; without the assumption the miter fails in frame 6. A bench monitor saw 81 exact starts on lane 3 and no such query over the twelve runs, but the assumption is not proved at the top. Mutant 2 (rtl/infl_lane_ctrl.sv line 370, `phase == P_IDLE` stuck at 1, so `head` follows `alloc_ptr` in every cycle) is new with the fix of f283d7e, which took `head` out of the drain and limit compares. `head` now reaches the resolver only as `res_head`, which the resolver reads for a chunk that started exactly, a few cycles after the start and before the lane can have allocated a token, and for an empty job while the lane is idle, where `head` equals `alloc_ptr` anyway. This is argued, not proved, and no test catches the mutant.
@@ -52,7 +52,7 @@ Open:
   - Mutant 105 (rtl/infl_lane_sync.sv line 153) keeps the window's query queue across a start or flush. Kept queries could matter only at the start of a guessed chunk, and a lane starts one only after its last chunk has been committed. By then its window is closed, and a closed window answers a query every two cycles. At a restart or flush the window is closed, so a kept query is answered as a miss, which the resolver drops (the overrun's tag has changed) or the overrun lane ignores (it has decided). A monitor on the four sync windows found the queue empty at every clear over the twelve runs.
   - Mutant 96 (`window_open` always high) is the top's mutant 97, proved by `tests/formal/prove.sh` only at depth 8 and under an assumption. Each of the five changes the lane's ports, and sign-off's own proof finds a difference at the lane for 21, 96 and 105.
 - An overrun decodes about one symbol every three cycles, where the requirements ask each lane for one symbol every two cycles. A bench monitor on the `overrun` job (run once, not kept in the repository) read 2.99 cycles a symbol, with the overrun lane held 38% of the time at its limit of five window queries in flight, which is shorter than a query's round trip through the resolver and the next lane's window. The job takes 25,171 cycles against the 17,566 of the model's cycle estimate (`model/timing.py` counts two cycles a symbol). Sustained throughput, where overruns are a few symbols long, stays at 3.57 bytes per cycle. The RTL is unchanged for this so far; the likely mend is a credit count that covers the round trip.
-- Sign-off's power for the top reads 150.2 mW (r18 and r21) against 76.0 mW in r15, which was not traced.
+- Sign-off's power for the top reads 150.2 mW (r18 to r24) against 76.0 mW in r15. Its per-instance table (r23) gives 18.0 mW to the top's own cells and 20.4 mW to its eight SRAMs; the other 111.9 mW is the four lanes' (about 28 mW each on the top's peak run, against 18.47 mW on the lane's own). Why the lanes draw more at the top, and what r15 counted, was not traced.
 - The bench's runs take 47 to 78 s together, depending on the machine's load, over the 40 s that sign-off asks for (a note, not a failure).
 
 ## Layout of the repository
@@ -80,4 +80,4 @@ The test command, which CI runs:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage` on both levels (and mutants at the top), the lane through global placement, `signoff run --early` on both levels, the floorplan and scan check, the four-state X check, the model's unit tests and the equivalence miters of the two surviving top-level mutants. `make lane` and `make top` build the levels stage by stage; `build/` should be a link to a folder outside the checkout.
+It runs `signoff run --only lock,design,bench,coverage` on both levels (and mutants at the top), the lane through global placement, `signoff run --early` on both levels, the floorplan and scan check, the four-state X check, the model's unit tests and the equivalence miters of the two surviving top-level mutants. `make lane` and `make top` build the levels stage by stage, the lane's flow on eight threads and the top's on twelve whatever `THREADS` says (the detailed router repeats its result only at the same count). `make signoff` builds both levels to GDS, ECO included, writes the views (`make views`) and then runs `signoff run` on the lane and the top (`-j $(THREADS)`) and the project's own final-layout checks (`make check-floorplan check-final`); a build cut short goes on from the stamps of the stages and of the top's ECO rounds that finished. `build/` should be a link to a folder outside the checkout.
