@@ -411,7 +411,7 @@ Each row is one run of the flow or the sign-off command that decided something. 
    * - r24
      - lane
      - RTL f283d7e, flow cc5a319 (make signoff, clean clone, empty build folder)
-     - synthesis to finish, then the ECO stage; every figure equal to r20's (finish +31.4 ps, hold +4.2 ps fast)
+     - synthesis to finish, then the ECO stage and views; every figure equal to r20's (finish +31.4 ps, ECO +32.1 ps and +6.7 ps fast), final netlist, DEF, LEF and Liberty views byte for byte r20's
      - +16.8 (global route); +31.4 (finish)
      - 0
      - +7.7 fast (global route); +4.2 fast (finish)
@@ -421,7 +421,7 @@ Each row is one run of the flow or the sign-off command that decided something. 
    * - r24
      - top
      - RTL f283d7e, flow 075c692 (make signoff, clean clone, empty build folder)
-     - synthesis, floorplan, grid, placement and tree, each report equal to r21's; global route onward still running at the end of the session
+     - synthesis, floorplan, grid, placement, tree and global route, each report equal to r21's; detailed route onward still running at the end of the session
      - -
      - -
      - -

@@ -102,11 +102,12 @@ The lane repeated r20 figure for figure::
     global route: setup_wns_slow_ps 16.8, hold_wns_fast_ps 7.7, no overflow
     detailed route: 11,615  2,034  1,530  113  50  1  0 violations, 2 h 09 min on eight threads (r20: 1 h 49 min alone)
     finish: setup_wns_slow_ps 31.4, hold_wns_slow_ps 20.7, hold_wns_fast_ps 4.2
-    ECO: 100 new or moved cells, 1,611 nets to reroute (0 without guides); 6,662  1,086  835 ... violations
+    ECO: 100 new or moved cells, 1,611 nets to reroute (0 without guides); 6,662  1,086  835  9  0 violations
+    ECO report and clock report: line for line r20's (setup_wns_slow_ps 32.1, hold_wns_fast_ps 6.7)
 
-The lane's early views, which the top is placed, clocked and routed against, are byte for byte those of r20 (``infl_lane_slow.lib``, same MD5), and the top's synthesis cell report, placement summary and tree-stage summary and clock report are line for line r21's.
+The lane's final netlist and DEF are byte for byte r20's, and so are its final LEF and its three Liberty views, which sign-off and the top read (same MD5). Its GDS has the same size and differs in 976 bytes, all of them in the date stamps of the library and structure headers (a one-off comparison of the records that hold them). The lane's early views, which the top is placed, clocked and routed against, are also r20's byte for byte. The top's synthesis cell report, placement summary, tree-stage summary and clock report, and global-route summary are line for line r21's.
 
-The session ended with the top's global route running. The stamps of every finished stage stay in the build folder, so the next session's ``make signoff`` in the same clone goes on from there.
+The session ended with the top's detailed route running (started at 07:00 on twelve threads). The stamps of every finished stage stay in the build folder, so the next session's ``make signoff`` in the same clone goes on from there.
 
 Power at the top
 ----------------
