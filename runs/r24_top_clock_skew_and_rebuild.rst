@@ -109,6 +109,11 @@ The lane's final netlist and DEF are byte for byte r20's, and so are its final L
 
 The session ended with the top's detailed route running (started at 07:00 on twelve threads). The stamps of every finished stage stay in the build folder, so the next session's ``make signoff`` in the same clone goes on from there.
 
+The top's views
+---------------
+
+``make views`` writes the top's LEF and a Liberty view for each corner, each in an OpenROAD session of its own (``flow/abstract.tcl`` with one corner loaded). Until now only the fast corner had been tried, on r21's layout. The same script, run by hand with the Makefile's settings for each corner in turn on r24's signed-off layout (into a scratch folder, so that the build folder's files stayed as signed off), wrote ``infl.lef`` and ``infl_slow.lib``, ``infl_typical.lib`` and ``infl_fast.lib`` in about two minutes each, with exit 0. Each view carries its own corner's delays: the rise delay of ``out_data[0]`` at the smallest load is 881.4 ps at slow, 652.6 ps at typical and 526.1 ps at fast. The views were not checked beyond that, and ``make views`` itself has not run; it runs in the rebuild.
+
 Power at the top
 ----------------
 
