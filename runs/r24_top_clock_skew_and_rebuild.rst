@@ -107,7 +107,7 @@ The lane repeated r20 figure for figure::
 
 The lane's final netlist and DEF are byte for byte r20's, and so are its final LEF and its three Liberty views, which sign-off and the top read (same MD5). Its GDS has the same size and differs in 976 bytes, all of them in the date stamps of the library and structure headers (a one-off comparison of the records that hold them). The lane's early views, which the top is placed, clocked and routed against, are also r20's byte for byte. The top's synthesis cell report, placement summary, tree-stage summary and clock report, and global-route summary are line for line r21's.
 
-The session ended with the top's detailed route running (started at 07:00 on twelve threads). The stamps of every finished stage stay in the build folder, so the next session's ``make signoff`` in the same clone goes on from there.
+The top's detailed route repeated r21's as well: 21,234, 3,571, 2,571, 113, 1 and 0 violations in six passes, 1 h 14 min on twelve threads beside the runs above (r21: 1 h 01 min), with the stage's report line for line r21's. When this was written the top's finish stage was running, and its ECO rounds, the views, both sign-off runs and the own checks were still to come. The stamps of every finished stage stay in the build folder, so the next session's ``make signoff`` in the same clone goes on from there.
 
 The top's views
 ---------------
