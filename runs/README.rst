@@ -421,7 +421,7 @@ Each row is one run of the flow or the sign-off command that decided something. 
    * - r24
      - top
      - RTL f283d7e, flow 075c692 (make signoff, clean clone, empty build folder)
-     - synthesis, floorplan, grid, placement, tree, global route and detailed route (six passes, 21,234 to 0 violations), each report equal to r21's; finish and ECO rounds still running at the end of the session
+     - synthesis, floorplan, grid, placement, tree, global route, detailed route (six passes, 21,234 to 0 violations) and finish, each report equal to r21's; first ECO round (9,674 nets, six passes, 1 h 11 min), near r21's but not equal; the second round was running at the end of the session
      - -
      - -
      - -

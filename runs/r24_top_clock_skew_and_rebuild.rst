@@ -107,7 +107,7 @@ The lane repeated r20 figure for figure::
 
 The lane's final netlist and DEF are byte for byte r20's, and so are its final LEF and its three Liberty views, which sign-off and the top read (same MD5). Its GDS has the same size and differs in 976 bytes, all of them in the date stamps of the library and structure headers (a one-off comparison of the records that hold them). The lane's early views, which the top is placed, clocked and routed against, are also r20's byte for byte. The top's synthesis cell report, placement summary, tree-stage summary and clock report, and global-route summary are line for line r21's.
 
-The top's detailed route repeated r21's as well: 21,234, 3,571, 2,571, 113, 1 and 0 violations in six passes, 1 h 14 min on twelve threads beside the runs above (r21: 1 h 01 min), with the stage's report line for line r21's. When this was written the top's finish stage was running, and its ECO rounds, the views, both sign-off runs and the own checks were still to come. The stamps of every finished stage stay in the build folder, so the next session's ``make signoff`` in the same clone goes on from there.
+The top's detailed route repeated r21's as well: 21,234, 3,571, 2,571, 113, 1 and 0 violations in six passes, 1 h 14 min on twelve threads beside the runs above (r21: 1 h 01 min), with the stage's report line for line r21's. The finish stage's report is line for line r21's too. The first ECO round then departed from r21's by a little: it rerouted 9,674 nets where r21's first round rerouted 9,670, and its first pass found 20,212 violations where r21's found 20,090. The likely cause, not traced, is ``flow/eco_access_infl.txt``, whose list of cells without pin access was filled from later rounds of r21 and now seeds the first round too. The round routed clean in six passes (20,212, 1,343, 847, 26, 0) in 1 h 11 min on twelve threads (peak 36.5 GB), with setup -1.5 ps at slow on the same header path as r21's first round and hold -15.7 ps at fast (r21: -17.6 ps), both for the later rounds to repair; the latest clock pins read 639.6 ps at slow (r21: 640.7 ps). The round's stamp and kept layout are in the build folder. The session ended during the second round; the rounds from the second on, the views, both sign-off runs and the own checks come in the next session, on a top that is no longer r21's to the wire. The stamps of every finished stage stay in the build folder, so the next session's ``make signoff`` in the same clone goes on from there.
 
 The top's views
 ---------------

@@ -41,7 +41,7 @@ Open:
 - The flow around the top's rebuild from the DEF: the third ECO round reroutes top wires that lie on a lane's own metal, which the lane's abstract leaves open under its pin windows; the lasting fix is an abstract whose windows leave that metal out. The rebuild cuts the top's M5 strap east of lane 2 back off the lane's bounding-box obstruction; the grid script should leave it out in the first place. The rebuilt database has no global connection rules and no route guides, so the rounds after it set the rules again and keep the wires of nets that they cannot reroute (cd7bf1b); a rebuild that kept both would let them reroute neighbours as the earlier rounds do.
 - The clock tree, flat: closed in r24 (skew 97.7, 86.0 and 84.1 ps, insertion 600.0, 471.8 and 401.0 ps), but with little room. Insertion at slow is 599.97 ps against 600, set by a sink inside lane 1 behind the trunk, which the swaps leave alone; the lanes' pins are reached at about 330 ps at slow, with the trunk on M4 and M5 where the plan puts it on M6 and M7. A trial with SLVT trunk buffers came out 44 ps earlier at the tree stage, and moving all inner clock nets to M6 and M7 took 100 ps off the insertion at global route but detoured signal nets (setup -1,220 ps), so neither change is committed (r21 record). Any later change that makes the lanes' clock later breaks insertion, and any that makes the top's sinks earlier breaks skew, until the trunk is raised.
 - Own final-layout checks on r24's sign-off run (`make check-final`), all eight pass: check-flat-timing (setup +9.0 ps, hold +5.8 ps), check-clock-tree (above), check-outline, check-slvt (top's own 8.37%), check-scan-flush, check-clock-slew (no SDC limits clock-path slew, so it has nothing to hold), the four-state check on the final netlists and check-ir-budget (VSS 2.491% at 1.25 times peak, VDD 2.474%). signoff/pending holds no row.
-- `make signoff` and `make views` have not yet run to the end from a clean checkout. r24 started `make signoff` in a clean clone of the repository on an empty build folder (lane stages at cc5a319, everything after at 075c692 and 456f717, which change no rule of the stages already run). The lane's synthesis, placement, tree, global route, detailed route and finish repeated r20's figures exactly (setup +16.8 ps at global route, 11,615 to 0 violations in seven passes, finish +31.4 ps and +4.2 ps), and its ECO stage repeated r20's; the lane's final netlist, DEF, LEF and Liberty views are byte for byte r20's signed-off ones (its GDS differs only in date stamps), and the top's synthesis, placement, tree, global route and detailed route repeated r21's reports line for line. The run goes on from its stamps in the next session: the top's route, finish and ECO rounds, the views, both sign-off runs and the own checks. Until it ends, the signed-off layouts are those of r20 (lane, built by `make lane` on an empty build folder) and r24 (top, whose steps after r21's `make top` were run by hand as the chain runs them, on r21's to r23's layouts; see the r21 to r24 records). `make views` writes the top's LEF and one Liberty view a corner, each corner in a session of its own; its abstract step, run by hand for each corner on r24's layout, wrote all three views with each corner's own delays (r24 record), but `make views` itself has not run.
+- `make signoff` and `make views` have not yet run to the end from a clean checkout. r24 started `make signoff` in a clean clone of the repository on an empty build folder (lane stages at cc5a319, everything after at 075c692 and 456f717, which change no rule of the stages already run). The lane's synthesis, placement, tree, global route, detailed route and finish repeated r20's figures exactly (setup +16.8 ps at global route, 11,615 to 0 violations in seven passes, finish +31.4 ps and +4.2 ps), and its ECO stage repeated r20's; the lane's final netlist, DEF, LEF and Liberty views are byte for byte r20's signed-off ones (its GDS differs only in date stamps), and the top's synthesis, placement, tree, global route, detailed route and finish repeated r21's reports line for line. Its first ECO round came out near r21's but not equal (9,674 nets rerouted against 9,670, hold -15.7 ps at fast against -17.6 before the later rounds), so the top's layout from there on is new and is judged only when the run ends. The run goes on from its stamps in the next session: the top's route, finish and ECO rounds, the views, both sign-off runs and the own checks. Until it ends, the signed-off layouts are those of r20 (lane, built by `make lane` on an empty build folder) and r24 (top, whose steps after r21's `make top` were run by hand as the chain runs them, on r21's to r23's layouts; see the r21 to r24 records). `make views` writes the top's LEF and one Liberty view a corner, each corner in a session of its own; its abstract step, run by hand for each corner on r24's layout, wrote all three views with each corner's own delays (r24 record), but `make views` itself has not run.
 - The top's own logic is 43,106 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 18,846 logic cells (r20) against 22,000 at the largest allowed sync depth.
 - Icarus 13 cannot read the stitcher's variable indices into packed arrays, so the four-state X check runs on the synthesized netlists rather than the RTL.
 - The top's mutants check passes, and sign-off notes three survivors. Mutant 25 (rtl/infl_lane_sync.sv line 82, `record` stuck at 1 in one entry's gate enable) and mutant 97 (rtl/infl_lane.sv line 314, `window_open` stuck at 1) cannot change an output, so no test can catch them. `tests/formal/prove.sh` (in CI) proves the first equivalent on the sync window, with a reply's pointer and slot compared under valid (in every cycle they differ, frame 138). The second is proved only on a window of eight entries and under the assumption that no query reaches a lane between an exact start and its next clear; without the assumption the miter fails in frame 6. A bench monitor saw 81 exact starts on lane 3 and no such query over the twelve runs, but the assumption is not proved at the top. Mutant 2 (rtl/infl_lane_ctrl.sv line 370, `phase == P_IDLE` stuck at 1, so `head` follows `alloc_ptr` in every cycle) is new with the fix of f283d7e, which took `head` out of the drain and limit compares. `head` now reaches the resolver only as `res_head`, which the resolver reads for a chunk that started exactly, a few cycles after the start and before the lane can have allocated a token, and for an empty job while the lane is idle, where `head` equals `alloc_ptr` anyway. This is argued, not proved, and no test catches the mutant.
