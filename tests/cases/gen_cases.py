@@ -16,13 +16,37 @@ from model.encoder import (BitWriter, code, code_length_code, dist_code, dynamic
                            write_header_fields, write_symbols)
 from model.inflate import (DIST_BASE, DIST_EXTRA, DIST_SYMBOLS, EOB, ERROR,  # noqa: E402
                            JOB_MAX_BYTES, LENGTH_BASE, LENGTH_EXTRA, LITERAL, LITLEN_SYMBOLS, MATCH, decode_job,
-                           inflate_stream)
+                           decode_symbol, fixed_lengths, inflate_stream, start_job)
 from model.speculative import (CHUNK_BITS, LANES, WINDOW_DEPTHS, SpeculativeJob,  # noqa: E402
                                restarts_for_every_depth)
 from model.tables import DIST_ROOT_BITS, LL_ROOT_BITS, worst_case_entries  # noqa: E402
 from model.textgen import english_like  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
+
+
+class CaseSuite(Suite):
+    """A suite whose jobs may fill the last word past their length."""
+
+    def add(self, data, start_bit=0, header=True, new_stream=False, note="", restarts=None, tail=b""):
+        job = super().add(data, start_bit, header, new_stream, note, restarts)
+        if len(data) % 16 + len(tail) > 16 or (tail and len(data) % 16 == 0):
+            raise ValueError("%s: %d bytes past the length do not fit its last word" % (note, len(tail)))
+        job.tail = bytes(tail)
+        return job
+
+    def write(self, directory):
+        super().write(directory)
+        path = Path(directory) / ("%s.in.hex" % self.name)
+        lines = path.read_text().split()
+        first = 0
+        for job in self.jobs:
+            words = (len(job.data) + 15) // 16
+            if job.tail:
+                last = job.data[16 * (words - 1):] + job.tail
+                lines[first + words - 1] = last.ljust(16, b"\0")[::-1].hex()
+            first += words
+        path.write_text("".join(line + "\n" for line in lines))
 
 
 # Stream helpers
@@ -291,6 +315,61 @@ def errors(suite):
     good_job(suite, rng)
     suite.add(header[:3], header=True, new_stream=True, note="dynamic header cut in the code-length code")
     good_job(suite, rng)
+
+    cut_codes(suite)
+
+
+def cut_code_job(suite, literals, symbol, cut, note, fill_seed):
+    """A fixed block of literals, then a symbol whose last code the data end cuts after cut bits.
+
+    The symbol is a list of items that ends in that code, and the rest of the
+    code follows the data in the job's last word. An invalid code cut there is
+    no error, so the job must end without one where the symbol starts.
+    """
+    trial = BitWriter()
+    write_fixed_block(trial, literals + symbol[:-1], False, eob=False)
+    start_bit = -(trial.count + cut) % 8
+
+    writer = BitWriter()
+    if start_bit:
+        writer.write(random.Random(fill_seed).getrandbits(start_bit), start_bit)
+    write_fixed_block(writer, literals, False, eob=False)
+    symbol_start = writer.count
+    write_symbols(writer, symbol, *fixed_lengths(), eob=False)
+    end = start_bit + trial.count + cut
+    stream = writer.getvalue()
+
+    job = suite.add(stream[:end // 8], start_bit=start_bit, header=True, new_stream=True,
+                    note=note, tail=stream[end // 8:])
+    if job.error or job.output != expand_symbols(literals) or job.end_position != symbol_start:
+        raise RuntimeError("%s: the model gives error %d, %d bytes, end %d"
+                           % (note, job.error, len(job.output), job.end_position))
+    return job
+
+
+def cut_codes(suite):
+    rng = random.Random(311)
+
+    # The first bit of 286 is the job's last, its other seven lie in byte 5
+    job = cut_code_job(suite, [literal(0xF0)] * 4, [code(286)], 1, "length symbol 286 with 1 of its 8 bits in the data", 0)
+    if job.data + job.tail != bytes.fromhex("faf0e1c38731") or job.end_position != 39:
+        raise RuntimeError("the first 286 case has moved")
+
+    for symbol in (286, 287):
+        for cut in range(1, 8):
+            if symbol == 286 and cut == 1:
+                continue
+            cut_code_job(suite, random_literals(rng, rng.randint(2, 6)), [code(symbol)], cut,
+                         "length symbol %d with %d of its 8 bits in the data" % (symbol, cut), 310 + cut)
+
+    for symbol in (30, 31):
+        for cut in range(1, 5):
+            length = rng.choice([257, 265, 269, 277, 284, 285])
+            extra = LENGTH_EXTRA[length - 257]
+            match_items = [code(length), raw_bits(rng.getrandbits(extra), extra), dist_code(symbol)]
+            cut_code_job(suite, random_literals(rng, rng.randint(2, 6)), match_items, cut,
+                         "distance symbol %d after length symbol %d, %d of its 5 bits in the data"
+                         % (symbol, length, cut), 320 + cut)
 
 
 def long_dynamic_header(rng):
@@ -1289,6 +1368,69 @@ def overrun(suite):
     suite.add(data, start_bit=start_bit, header=True, new_stream=True,
               note="%d literals, every restarted pass holds up to %d tokens" % (count, largest.pop()))
 
+    crossing_literal(suite)
+    crossing_distance(suite)
+
+
+# Past the next chunk's end an overrun reads that chunk's last word again, so a
+# code that crosses the end is finished by the 128 bits before it. In these jobs
+# those bits turn the crossing code into an invalid one, which must still count
+# as a symbol that crosses the end and not as an error.
+CROSSING_BYTES = 320
+
+
+def repeated_word_reads_invalid(data, pos, chunk_end):
+    """True when the symbol at pos is an invalid code once the word after chunk_end repeats the one before."""
+    byte = chunk_end // 8
+    seen = bytearray(data)
+    seen[byte:byte + 16] = data[byte - 16:byte]
+    job = start_job(bytes(seen), 0, True, True, None)
+    symbol = decode_symbol(job.source, pos, job.source.end, job.state.codes)
+    return symbol is not None and symbol.kind == ERROR
+
+
+def crossing_job(suite, symbols, at, note):
+    """A fixed block, not final, in which chunk 0's overrun stops at the symbol at bit at, across chunk 1's end.
+
+    Literals 255 of nine ones fill chunk 1, so its guess stays out of step with
+    the true path. The data is filled to CROSSING_BYTES with ones.
+    """
+    writer = BitWriter()
+    write_fixed_block(writer, symbols, False, eob=False)
+    writer.write(-1, 8 * CROSSING_BYTES - writer.count)
+    data = writer.getvalue()
+
+    job = SpeculativeJob(data, 0, True, True)
+    counts = set()
+    for order in (True, False):
+        report = job.run(max(WINDOW_DEPTHS), order, finish=False)[2]
+        verdict = report.chunks[0].verdict
+        counts.add(report.restarts)
+        if verdict is None or verdict.kind != "miss" or verdict.reason != "chunk end" or verdict.at != at \
+                or not repeated_word_reads_invalid(data, at, 2 * CHUNK_BITS):
+            raise RuntimeError("%s: chunk 0's overrun does not stop at bit %d" % (note, at))
+    if len(counts) != 1:
+        raise RuntimeError("%s: restarts %s" % (note, sorted(counts)))
+
+    added = suite.add(data, header=True, new_stream=True, note=note, restarts=counts.pop())
+    if added.error or added.output != zlib.decompressobj(-15).decompress(data):
+        raise RuntimeError("%s: the model and zlib disagree" % note)
+    return added
+
+
+def crossing_literal(suite):
+    """Literal 255 from bit 2046 reads as 286 with the repeated word's bits 000110 from bit 1920."""
+    symbols = [literal(255)] * 213 + [match(17, 1)] + [literal(0x41)] * 4 + [literal(255)] * 9
+    job = crossing_job(suite, symbols, 2046, "literal 255 from bit 2046 crosses chunk 1's end")
+    if job.data[:246] != bytes([0xFA]) + b"\xff" * 239 + bytes.fromhex("18c0d1d1d1f1") or len(job.output) != 300:
+        raise RuntimeError("the crossing literal has moved")
+
+
+def crossing_distance(suite):
+    """Length 3 from bit 2040 and distance code 16 from bit 2047, which reads with the repeated ones as 31."""
+    symbols = [literal(0x41), match(258, 1)] + [literal(255)] * 224 + [match(3, 300)]
+    crossing_job(suite, symbols, 2040, "match from bit 2040 whose distance code crosses chunk 1's end")
+
 
 SUITES = {
     "sustained": sustained,
@@ -1312,7 +1454,7 @@ def main():
     parser.add_argument("--list", action="store_true", help="print each job's expected results")
     options = parser.parse_args()
     for name in options.suites:
-        suite = Suite(name, restart_check=restarts_for_every_depth)
+        suite = CaseSuite(name, restart_check=restarts_for_every_depth)
         SUITES[name](suite)
         suite.write(options.out)
         total = sum(len(job.data) for job in suite.jobs)
