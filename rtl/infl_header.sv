@@ -899,6 +899,10 @@ module infl_header
                 e.code_bits = code_bits;
                 e.extra_bits = length_extra(code);
                 e.value = length_base(code);
+            end else begin
+                // Symbols 286 and 287 stay invalid but keep their length, so the lanes
+                // can tell whether the whole code lies in the data
+                e.code_bits = code_bits;
             end
         end
         return e;
@@ -918,6 +922,9 @@ module infl_header
             e.kind = DIST_SYMBOL;
             e.code_bits = code_bits;
             e.value = {extra, 1'b0, value[4:0]};
+        end else if (kind == 2'd1) begin
+            // Symbols 30 and 31 likewise
+            e.code_bits = code_bits;
         end
         return e;
     endfunction

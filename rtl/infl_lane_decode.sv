@@ -140,6 +140,7 @@ module infl_lane_decode
     logic [17:0] pend_start;
     logic [17:0] pend_end;
     logic [17:0] pend_error_pos;
+    logic pend_by_end;
     logic [7:0] pend_literal;
     logic [8:0] pend_length;
     logic [15:0] pend_distance;
@@ -253,8 +254,10 @@ module infl_lane_decode
 
     assign check_active = pend_valid && ((state == S_READ) || (state == S_LAST));
     assign terminal = (pend_kind == P_END) || (pend_kind == P_ERROR);
-    assign past_data = (pend_kind == P_ERROR) ? (pend_error_pos >= data_end) : (pend_end > data_end);
-    assign past_next = !own && ((pend_kind == P_ERROR) ? (pend_error_pos >= next_end) : (pend_end > next_end));
+    // An invalid code fits where its last bit does, like any symbol, and only a slot that
+    // no code reaches (no code bits) is judged by its first bit
+    assign past_data = pend_by_end ? (pend_end > data_end) : (pend_error_pos >= data_end);
+    assign past_next = !own && (pend_by_end ? (pend_end > next_end) : (pend_error_pos >= next_end));
     assign check_stop = check_active && (past_data || past_next || terminal);
     assign reaches_end = own && !terminal && (pend_end >= chunk_end);
 
@@ -375,6 +378,7 @@ module infl_lane_decode
             pend_start <= symbol_start;
             pend_end <= pos_next;
             pend_error_pos <= code_start;
+            pend_by_end <= (e_kind != K_BAD) || (e_code != 4'd0);
             pend_literal <= e_value[7:0];
             pend_length <= length_value;
             pend_distance <= distance_next;

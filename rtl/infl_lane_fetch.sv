@@ -72,8 +72,11 @@ module infl_lane_fetch (
     assign fill_slot = (fill_sum >= 3'd3) ? 2'(fill_sum - 3'd3) : fill_sum[1:0];
 
     // Words past the next chunk cannot be read, so we read the next chunk's last word
-    // again instead. Any symbol that reaches those bits crosses the next chunk's end,
-    // and prefix codes make that visible whatever the bits are.
+    // again instead. A code whose leading bits lie inside the chunk and whose rest does
+    // not then decodes, whatever the rest, to a code that ends past the chunk, and the
+    // decode judges every code by its end. Only a slot that no code reaches is judged by
+    // its first bit. Such slots exist only in a table whose one code has a single bit,
+    // where that bit alone selects them, and in a distance table with no code.
     assign request_word = beyond ? last_word : want_word;
 
     always_ff @(posedge clk) begin
