@@ -27,7 +27,7 @@ All ports except the register port and the resets are synchronous to ``clk``. Th
    * - ``in_valid``
      - in
      - 1
-     - Input word valid
+     - Input word valid. A word that has not been taken may be withdrawn.
    * - ``in_ready``
      - out
      - 1
@@ -136,7 +136,7 @@ No port takes a transfer while the logic behind it is in reset. ``in_ready`` and
 Register port
 -------------
 
-A request holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable until ``reg_ack`` is seen high, and drops ``reg_req`` in the cycle after that. ``reg_ack`` is high for exactly one ``reg_clk`` cycle, with the read data in ``reg_rdata`` in that cycle. The request crosses to ``clk`` through a four-phase handshake, so an access takes about six ``reg_clk`` cycles. A request raised while the previous handshake is still closing waits for it.
+A request holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable until ``reg_ack`` is seen high, and drops ``reg_req`` in the cycle after that. ``reg_ack`` is high for exactly one ``reg_clk`` cycle, with the read data in ``reg_rdata`` in that cycle. The request crosses to ``clk`` through a four-phase handshake. At the stated clock rates ``reg_ack`` rises at the latest on the fourth rising edge of ``reg_clk`` after the first one at which ``reg_req`` is high. A request raised in the cycle after the previous one dropped ``reg_req`` waits for that handshake to close, and its ``reg_ack`` rises at the latest on the fifth edge.
 
 Addresses that are not in the table read as zero, and writes to them are ignored. Bits not named read as zero.
 
@@ -183,7 +183,7 @@ Addresses that are not in the table read as zero, and writes to them are ignored
    * - 0x020
      - ``JOB_CYCLES``
      - RO
-     - bits 31:0, ``clk`` cycles from the accepted ``START`` to the end of the last job
+     - bits 31:0, ``clk`` cycles of the last job, from the accepted ``START`` until ``BUSY`` falls
    * - 0x024
      - ``BIST_RESULT``
      - RO
@@ -193,7 +193,7 @@ Addresses that are not in the table read as zero, and writes to them are ignored
      - RO
      - bits 15:0, history bytes written since ``NEW_STREAM``, saturating at 32,768
 
-All registers reset to zero. ``DONE``, ``ERROR``, ``ERROR_CODE`` and ``START_IGNORED`` hold until the next accepted ``START``, and ``BIST_DONE``, ``BIST_FAIL`` and ``BIST_RESULT`` until the next accepted ``BIST_START``. ``END_POSITION``, ``OUTPUT_BYTES``, ``RESTARTS`` and ``JOB_CYCLES`` are written when a job ends and hold until the next one ends. ``FINAL_BLOCK`` is the ``BFINAL`` bit of the last block header decoded without error.
+All registers reset to zero. ``DONE``, ``ERROR``, ``ERROR_CODE`` and ``START_IGNORED`` hold until the next accepted ``START``, and ``BIST_DONE``, ``BIST_FAIL`` and ``BIST_RESULT`` until the next accepted ``BIST_START``. ``END_POSITION``, ``OUTPUT_BYTES``, ``RESTARTS`` and ``JOB_CYCLES`` are written when a job is over and hold until the next one is over. ``FINAL_BLOCK`` is the ``BFINAL`` bit of the last block header decoded without error.
 
 Bits of ``BIST_RESULT``: 0 to 3 are input banks 0 to 3, 4 to 7 are history SRAMs 0 to 3, and lane n has bit 8 + 3n for its literal/length table, 9 + 3n for its distance table and 10 + 3n for its token buffer.
 
@@ -207,10 +207,10 @@ Jobs
 
 A job is started by a write of ``START`` while ``BUSY`` and ``BIST_BUSY`` are low. The job takes ``JOB_LENGTH`` and ``JOB_CONFIG`` as they are at that write, so later writes to them set up the next job.
 
-1. ``BUSY`` rises and ``DONE`` falls. The input stream then takes exactly ceil(``JOB_LENGTH`` / 16) words. Bytes of the last word beyond the length are ignored. ``in_ready`` is low at all other times.
+1. ``BUSY`` rises and ``DONE``, ``ERROR`` and ``ERROR_CODE`` fall. The input stream then takes exactly ceil(``JOB_LENGTH`` / 16) words. Bytes of the last word beyond the length are ignored. ``in_ready`` is low at all other times.
 2. With ``HEADER`` set, a block header is read from ``START_BIT``. A fixed-code block uses the fixed tables, and a dynamic block builds its tables from the header. Without ``HEADER``, the tables of the last header are used, and decoding starts at ``START_BIT``.
 3. Decoded bytes leave on the output stream in order, eight to a word. Every word but the last has ``out_keep`` 0xFF. The last word has ``out_last`` high and holds the remaining 1 to 8 bytes, so a job of 16 bytes sends two words. A job that sends no bytes, an error job included, still sends one last word, with ``out_keep`` zero. A job that ends with ``BAD_LENGTH`` is the only one that sends no word at all.
-4. The job ends at the first of these: the end-of-block symbol, the end of its data, or an error. It is over once its last word has been taken and all of its input words have been taken, whichever comes later. Then ``BUSY`` falls, ``DONE`` rises and the result registers are written.
+4. The job ends at the first of these: the end-of-block symbol, the end of its data, or an error. It is over once its last word has been taken and all of its input words have been taken, whichever comes later. At most 22 ``clk`` cycles after that, ``BUSY`` falls, and ``DONE``, ``ERROR``, ``ERROR_CODE`` and the result registers are written.
 
 Input words beyond the job's need are never taken: the source must send exactly ceil(``JOB_LENGTH`` / 16) words for each accepted ``START``, and none for a ``START`` that ends with ``BAD_LENGTH``. A job that ends early still takes and discards the rest of its words before it is over, after an error too, so the next job always starts on its own first word.
 
@@ -236,6 +236,8 @@ End of a job
      - 1 to 7
      - the job's start position (``START_BIT``)
      - all bytes of the symbols before the failing one
+
+At the end of the data, a code of symbol 286, 287, 30 or 31 counts only when all its bits lie in the data, and a code that maps to no symbol counts once its first bit does.
 
 A job that ends at the end of its data can be continued by a job without ``HEADER`` or ``NEW_STREAM`` whose bytes start at byte ``END_POSITION`` / 8 of the stream, with ``START_BIT`` set to ``END_POSITION`` mod 8.
 
@@ -270,7 +272,9 @@ Error codes
      - ``DISTANCE``
      - A committed match reaches further back than the bytes written since ``NEW_STREAM``, or than 32,768
 
-A header error clears ``TABLES_VALID``. A job with ``NEW_STREAM`` clears the history count at its start, whatever its ending, except a job that ends with ``BAD_LENGTH``, which changes no state but the status registers (``TABLES_VALID``, ``FINAL_BLOCK`` and ``HISTORY_BYTES`` are kept, ``OUTPUT_BYTES`` is zero and ``END_POSITION`` is ``START_BIT``). ``TABLES_VALID`` otherwise changes only at the end of a header, and ``FINAL_BLOCK`` only at the end of a header without error. Like zlib, the header accepts a code with a single symbol of length 1 in either table, and a distance code with no symbols. Errors found while decoding a chunk from a guessed position count only if that chunk's tokens are committed.
+The header is checked in the order it is read, and the first field that is wrong or reaches past the job's last bit gives the code. HLIT, HDIST and HCLEN are read as one field, and so is a code-length symbol with its repeat bits. The code-length code is checked once its lengths have been read, and the literal/length and distance codes once all of their lengths have been read.
+
+A header error (``BLOCK_TYPE``, ``BAD_HEADER`` or ``HEADER_TRUNCATED``) clears ``TABLES_VALID``. A job with ``NEW_STREAM`` clears the history count at its start, whatever its ending, except a job that ends with ``BAD_LENGTH``, which changes no state but the status registers (``TABLES_VALID``, ``FINAL_BLOCK`` and ``HISTORY_BYTES`` are kept, ``OUTPUT_BYTES`` is zero and ``END_POSITION`` is ``START_BIT``). ``TABLES_VALID`` otherwise changes only at the end of a header, and ``FINAL_BLOCK`` only at the end of a header without error. Like zlib, the header accepts a code with a single symbol of length 1 in either table, and a distance code with no symbols. Errors found while decoding a chunk from a guessed position count only if that chunk's tokens are committed.
 
 State kept between jobs
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,12 +309,12 @@ Requests that meet
    * - ``out_ready`` held low
      - The output word and its fields stay stable; decoding stalls once internal buffers fill
    * - ``in_valid`` low in the middle of a job
-     - Decoding of chunks whose words have arrived goes on; the rest wait
+     - Decoding of chunks whose words have arrived goes on, and the rest wait. How many decoded bytes leave meanwhile is free.
 
 Built-in self-test
 ------------------
 
-A write of ``BIST_START`` runs March C- on all 20 SRAMs at once, which takes about 2,600 ``clk`` cycles. ``BIST_BUSY`` is high meanwhile. At the end ``BIST_DONE`` rises, ``BIST_RESULT`` holds one fail flag for each macro and ``BIST_FAIL`` is their OR. BIST leaves every SRAM cleared, so ``TABLES_VALID`` and ``HISTORY_BYTES`` are cleared.
+A write of ``BIST_START`` runs March C- on all 20 SRAMs at once. ``BIST_BUSY`` rises before the write's ``reg_ack`` and stays high for exactly 2,566 ``clk`` cycles. At the end ``BIST_DONE`` rises, ``BIST_RESULT`` holds one fail flag for each macro and ``BIST_FAIL`` is their OR. BIST leaves every SRAM cleared, so ``TABLES_VALID`` and ``HISTORY_BYTES`` are cleared when ``BIST_START`` is accepted.
 
 Test mode
 ---------
@@ -320,4 +324,4 @@ In scan shift ``scan_en`` and ``test_mode`` are both 1. The 21 chains are ``scan
 Throughput
 ----------
 
-The job's data is cut into chunks of 128 bytes. The chunk that holds the first symbol starts there, every later chunk starts at its own first bit as a guess, and each lane's sync window holds 128 entries. ``RESTARTS`` counts the chunks whose guess was wrong, so its value depends on the data; the reference model (``model/speculative.py``) gives it for any job. Each of the four lanes decodes one symbol every two cycles, and the block sends at most 8 bytes a cycle. On back-to-back 16 KiB jobs of dynamic blocks at about 2.5:1, measured from the first input word to the last output word, the block sends at least 3.2 bytes per cycle. Inside the block, a committed token reaches the stitcher's output register within 8 cycles when nothing stalls. It is not visible at the ports, since a word leaves only once it holds 8 bytes or is the last.
+The job's data is cut into chunks of 128 bytes. The chunk that holds the first symbol starts there, every later chunk starts at its own first bit as a guess, and each lane's sync window holds 128 entries. ``RESTARTS`` counts the chunks whose guess was wrong, so its value depends on the data. The reference model (``model/speculative.py``) gives it for any job. A job that ends with ``DISTANCE`` may count fewer, down to the restarts before the failing match. Each of the four lanes decodes one symbol every two cycles in its own chunk and about one every three cycles in an overrun (listed as open in Llobregat-INFL, Closed and open), and the block sends at most 8 bytes a cycle. On back-to-back 16 KiB jobs of dynamic blocks of English-like text at compression ratios from 2.4:1 to 6:1, with at most one restart a job, the block sends at least 3.2 bytes per cycle, measured from the first input word to the last output word. Inside the block, a committed token reaches the stitcher's output register within 8 cycles when nothing stalls. It is not visible at the ports, since a word leaves only once it holds 8 bytes or is the last.

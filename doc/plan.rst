@@ -135,7 +135,7 @@ The literal/length table holds 1,024 entries of 32 bits, four to a word, with a 
      - value
      - For a symbol, extra bits in 9:6 and the symbol (0 to 29) in 4:0; for a link, the first entry of its second-level table
 
-Second-level tables follow the root in an order that the header unit chooses: wider tables first in code order, then two-entry tables in pairs that share a word. A link entry gives the first entry of its table, so the lanes need nothing else. A link consumes the root bits (9 or 8). The second-level entry is then read at the link's value plus the next index-width bits, and its code bits count only the bits beyond the root. Every slot that no code reaches holds zero, which is an invalid entry, so no entry consumes zero bits.
+Second-level tables follow the root in an order that the header unit chooses: wider tables first in code order, then two-entry tables in pairs that share a word. A link entry gives the first entry of its table, so the lanes need nothing else. A link consumes the root bits (9 or 8). The second-level entry is then read at the link's value plus the next index-width bits, and its code bits count only the bits beyond the root. Symbols 286 and 287 of the literal/length code and 30 and 31 of the distance code get invalid entries that keep their code bits, so a lane can tell where such a code ends. A slot that no code reaches holds zero, an invalid entry with no code bits. The header rejects every other incomplete code, so such slots occur only in a table whose code is a single symbol of length 1 and in a distance table with no code.
 
 Tokens
 ~~~~~~
@@ -185,7 +185,7 @@ Chunk k is decoded by lane k mod 4 from bank k mod 4, and a lane's overrun reads
 
 1. A lane records the start positions of its chunk's first ``SYNC_DEPTH`` literal/length symbols in its sync window, each with the token pointer and literal slot that hold it. Distance codes are never recorded, because two decoders at one position agree from there on only when both expect a literal/length code. A window closes when it is full, when its decode reaches the end of its chunk or of the data, or when a speculative decode hits an error or an end-of-block.
 2. When a lane has decoded to the end of its chunk it goes on into the next chunk (the overrun), and sends the position of each new literal/length symbol through the resolver to the next lane, which matches it against its window. The first match is the sync point. The next chunk's tokens before the matching entry are dropped, and so are the overrun's tokens from the sync point on.
-3. The overrun waits while it is past the last entry of a window that is still open. It is a miss when it passes the last entry of a closed window (an empty one too), or when its next symbol would cross the end of the next chunk. A match counts as one symbol here, with its distance code and every extra bit, so an overrun never stops between a length and its distance. On a miss the next chunk's tokens are dropped and its lane restarts it, exactly, at the start of the symbol where the overrun stopped. The overrun's tokens are kept.
+3. The overrun waits while it is past the last entry of a window that is still open. It is a miss when it passes the last entry of a closed window (an empty one too), or when its next symbol would cross the end of the next chunk. A match counts as one symbol here, with its distance code and every extra bit, so an overrun never stops between a length and its distance. Here and at the end of the data, an invalid code is judged by its end like any other symbol. Only a slot that no code reaches is judged by its first bit, and counts once that bit lies inside the next chunk or the data. A symbol that would cross the next chunk's end is a miss even where it sits on a window entry, and an end-of-block ends the job (rule 4) even past a closed window's last entry. On a miss the next chunk's tokens are dropped and its lane restarts it, exactly, at the start of the symbol where the overrun stopped. The overrun's tokens are kept.
 4. An overrun that decodes an end-of-block, or reaches the end of the job's data, ends the job there. Its tokens up to that point are kept and later chunks are dropped.
 5. A link or a miss counts only once the overrunning chunk is resolved. A chunk is resolved when it started exactly, when the chunk before it is resolved and linked to it, or when it is restarted. A restart discards the restarted chunk's own earlier link or miss on the chunk after it, and that chunk keeps its window until the new overrun decides.
 6. A lane finishes its chunk, overrun included, and keeps its window until its chunk is resolved. Only then does it start its next chunk. A lane whose token buffer is full stalls and goes on as the stitcher drains it.
