@@ -10,11 +10,10 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 150 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
-# Mode
-# Shift holds scan enable high.
-set_case_analysis 1 [get_ports scan_en]
-# Test mode is on in shift, so the SRAMs stay disabled.
-set_case_analysis 1 [get_ports test_mode]
+# Test pins
+# scan_en and test_mode are left free here, so their paths to every scan flop, clock
+# gate and SRAM enable, in the lanes too, are timed against the shift port budget
+# below, one shift period from the tester's change to the next edge.
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -93,3 +92,9 @@ set_max_delay -ignore_clock_latency 1250 -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Same for the way back.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# Test pins to chain 20
+# The tester steps both shift clocks together, so scan_en reaches the reg_clk scan
+# flops within the same shift period as the core's, not under the crossing's bound.
+# Their hold stays under the crossing's hold exception above and is not timed.
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks reg_clk]

@@ -7,10 +7,11 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # Test pins
-# scan_en and test_mode change only while the clocks run at the 10 ns shift
-# rate, and sign-off's shift mode times them there, so here they get eight core
-# cycles rather than one; a single cycle would grow a needless fast tree to
-# every scan flop.
-set_multicycle_path 8 -setup -from [get_ports {scan_en test_mode}]
+# scan_en and test_mode are held in function and change only in shift, where
+# sign-off's shift mode times their paths with no exception, against one 10 ns
+# period after the 4 ns port budget. Five core cycles after the 0.5 ns budget
+# here ask 140 ps more of them than that, while a single cycle would grow a
+# needless fast tree to every scan flop.
+set_multicycle_path 5 -setup -from [get_ports {scan_en test_mode}]
 # Hold stays at the launch edge.
-set_multicycle_path 7 -hold -from [get_ports {scan_en test_mode}]
+set_multicycle_path 4 -hold -from [get_ports {scan_en test_mode}]

@@ -5,11 +5,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 150 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Mode
-# Shift holds scan enable high.
-set_case_analysis 1 [get_ports scan_en]
-# Test mode is on in shift, so the SRAMs stay disabled.
-set_case_analysis 1 [get_ports test_mode]
+# Test pins
+# scan_en and test_mode are left free here, so their paths to every scan flop, clock
+# gate and SRAM enable are timed against the shift port budget below, one shift
+# period from the tester's change to the next edge.
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

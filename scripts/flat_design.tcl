@@ -114,6 +114,14 @@ if {[llength $bare]} { error "[llength $bare] driven nets have no parasitics, fi
 # Constraints, as sign-off reads them
 set ::clock_tree_built 1
 read_sdc $sdc
+# Each level's SDC derates only its own SRAM masters, and every one of them has
+# only a typical view, so all four get the 10% here wherever they sit.
+foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x256} {
+    set cells [get_lib_cells */$sram]
+    if {![llength $cells]} { error "no Liberty cell $sram to derate" }
+    set_timing_derate -early 0.90 -cell_delay $cells
+    set_timing_derate -late 1.10 -cell_delay $cells
+}
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
