@@ -505,7 +505,7 @@ CHECK_JOBS ?= 4
 FINAL_CHECKS := check-flat-timing check-clock-tree check-clock-slew check-outline check-slvt \
 	check-ir-budget check-scan-flush check-xcheck-final
 
-.PHONY: check-final $(FINAL_CHECKS)
+.PHONY: check-final $(FINAL_CHECKS) ratio-sweep
 
 check-final:
 	@scripts/run_steps.sh $(FINAL_CHECKS)
@@ -542,3 +542,8 @@ check-scan-flush:
 check-xcheck-final:
 	bash scripts/cell_models.sh $(CHECKS)/cells/asap7_cells.v
 	bash scripts/xcheck.sh $(CHECKS)/cells/asap7_cells.v $(SIGNOFF_OUT)/infl_lane/layout/final.v $(SIGNOFF_OUT)/infl/layout/final.v
+
+# Sustained throughput on text from 2.4:1 to 6:1, suites and bench in RATIO_OUT
+RATIO_OUT ?= build/ratio
+ratio-sweep:
+	bash scripts/ratio_sweep.sh $(RATIO_OUT) $(RATIO_SKEWS)

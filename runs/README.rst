@@ -428,5 +428,15 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - -
      - -
      - 49.5%
+   * - r26
+     - top
+     - working tree on top of 790d24b (RTL as in 024cf53, generator as in c9bfc25, runner not committed)
+     - RTL bench only: ``+test=sustained`` on 22 suites of text from 2.094:1 to 6.086:1 (``scripts/ratio_sweep.sh``, Verilator); at least 3.2 bytes per cycle in every suite from 2.360:1 to 6.086:1 (3.27 to 5.72), 2.90 to 3.19 below 2.35:1; up to two restarts a job
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``, ``r22_top_port_skew.rst``, ``r23_top_port_skew_eco.rst``, ``r24_top_clock_skew_and_rebuild.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r20 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r20), ``infl_place.png`` the placed top of r21, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS as signed off in r24 (SIGNOFF PASS).
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``, ``r22_top_port_skew.rst``, ``r23_top_port_skew_eco.rst``, ``r24_top_clock_skew_and_rebuild.rst``, ``r26_throughput_ratio.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r20 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r20), ``infl_place.png`` the placed top of r21, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS as signed off in r24 (SIGNOFF PASS).
