@@ -430,7 +430,7 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - 49.5%
    * - r26
      - top
-     - working tree on top of 790d24b (RTL as in 024cf53, generator as in c9bfc25, runner not committed)
+     - RTL 024cf53, generator c9bfc25, runner 5ae7324 (run from the working tree before that commit)
      - RTL bench only: ``+test=sustained`` on 22 suites of text from 2.094:1 to 6.086:1 (``scripts/ratio_sweep.sh``, Verilator); at least 3.2 bytes per cycle in every suite from 2.360:1 to 6.086:1 (3.27 to 5.72), 2.90 to 3.19 below 2.35:1; up to two restarts a job
      - -
      - -

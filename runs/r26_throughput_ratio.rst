@@ -16,7 +16,7 @@ Three sweeps were run, each into a build folder of its own::
     scripts/ratio_sweep.sh <folder> --seeds 201,202,203 0.84 0.85 0.86 0.88 0.90 1.24 1.50
     make ratio-sweep RATIO_OUT=<folder>
 
-They ran on the working tree on top of commit 790d24b. These files differed from that commit: ``rtl/infl_header.sv``, ``rtl/infl_lane_decode.sv`` and ``rtl/infl_lane_fetch.sv`` (the mend for invalid codes), ``tests/cases/gen_cases.py`` with its ``errors`` and ``overrun`` suites, the constraints, ``scripts/flat_design.tcl`` and the documents. ``tests/cases/gen_ratio.py``, ``scripts/ratio_sweep.sh`` and the Makefile's ``ratio-sweep`` target were new. The three RTL files are the same as in commit 024cf53, and ``gen_cases.py`` and ``gen_ratio.py`` are the same as in c9bfc25. The bench and the model are those of 790d24b, which the commits since have not changed. ``scripts/ratio_sweep.sh`` and the ``ratio-sweep`` target were not committed at the time of the run. All three sweeps built the bench from the same sources (one content hash). The ``make`` run wrote the same suite files as the first sweep and measured the same figures, to the last digit. A suite run prints, for example::
+They ran on the working tree on top of commit 790d24b. These files differed from that commit: ``rtl/infl_header.sv``, ``rtl/infl_lane_decode.sv`` and ``rtl/infl_lane_fetch.sv`` (the mend for invalid codes), ``tests/cases/gen_cases.py`` with its ``errors`` and ``overrun`` suites, the constraints, ``scripts/flat_design.tcl`` and the documents. ``tests/cases/gen_ratio.py``, ``scripts/ratio_sweep.sh`` and the Makefile's ``ratio-sweep`` target were new. The three RTL files are the same as in commit 024cf53, and ``gen_cases.py`` and ``gen_ratio.py`` are the same as in c9bfc25. The bench and the model are those of 790d24b, which the commits since have not changed. ``scripts/ratio_sweep.sh`` and the ``ratio-sweep`` target were committed afterwards, unchanged, in 5ae7324. All three sweeps built the bench from the same sources (one content hash). The ``make`` run wrote the same suite files as the first sweep and measured the same figures, to the last digit. A suite run prints, for example::
 
     sustained: 3 jobs, 115494 bytes in 36259 cycles
     FIGURE sustained_bytes_per_cycle 3.1853
