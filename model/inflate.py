@@ -107,8 +107,9 @@ def kraft_state(lengths):
 class Code:
     """Canonical Huffman code with a direct lookup on the next bits.
 
-    Slots that no code reaches keep the number of bits that decide it, so a
-    code that runs into the data end can be told from an invalid one.
+    A slot that no code reaches reads (-1, 0). It has no code bits, like the
+    table entry the header writes for it, and counts once its first bit lies
+    inside the data.
     """
 
     def __init__(self, lengths):
@@ -118,7 +119,7 @@ class Code:
         self.state = kraft_state(self.lengths)
         self.width = max(1, self.max_length)
         size = 1 << self.width
-        self.slots = [None] * size
+        self.slots = [(-1, 0)] * size
         codes = canonical_codes(self.lengths)
         for symbol, length in enumerate(self.lengths):
             if not length:
@@ -126,22 +127,9 @@ class Code:
             index = reverse_bits(codes[symbol], length)
             for high in range(0, size, 1 << length):
                 self.slots[index | high] = (symbol, length)
-        if self.state != "complete":
-            prefixes = set()
-            for symbol, length in enumerate(self.lengths):
-                if length:
-                    index = reverse_bits(codes[symbol], length)
-                    for bits in range(length + 1):
-                        prefixes.add((bits, index & ((1 << bits) - 1)))
-            for index in range(size):
-                if self.slots[index] is None:
-                    bits = 0
-                    while (bits, index & ((1 << bits) - 1)) in prefixes:
-                        bits += 1
-                    self.slots[index] = (-1, bits)
 
     def decode(self, source, pos):
-        """(symbol, bits) or (-1, deciding bits) for the code at pos."""
+        """(symbol, bits) for the code at pos, (-1, 0) where no code reaches."""
         return self.slots[source.peek(pos, self.width)]
 
 
@@ -287,17 +275,27 @@ class Symbol:
     dist_bits: int = 0
     error: int = 0
     in_distance: bool = False
+    end: int = None
+
+    def __post_init__(self):
+        # An invalid code has no next symbol, but still needs its bits up to end
+        if self.end is None:
+            self.end = self.next
 
 
 def decode_symbol(source, pos, end, codes):
-    """The symbol at pos, or None when it does not fit before end."""
+    """The symbol at pos, or None when it does not fit before end.
+
+    An invalid code fits where its last bit does, like any other symbol. Only
+    a slot that no code reaches is judged by its first bit.
+    """
     if pos >= end:
         return None
     symbol, bits = codes.litlen.decode(source, pos)
     if pos + bits > end:
         return None
     if symbol < 0 or symbol >= LITLEN_SYMBOLS:
-        return Symbol(ERROR, pos, pos, litlen_bits=bits, error=INVALID_CODE)
+        return Symbol(ERROR, pos, pos, litlen_bits=bits, error=INVALID_CODE, end=pos + max(bits, 1))
     if symbol < 256:
         return Symbol(LITERAL, pos, pos + bits, symbol, litlen_bits=bits)
     if symbol == END_OF_BLOCK:
@@ -312,11 +310,11 @@ def decode_symbol(source, pos, end, codes):
     at += extra
 
     dist_symbol, dist_bits = codes.dist.decode(source, at)
-    if at + dist_bits > end:
+    if at + max(dist_bits, 1) > end:
         return None
     if dist_symbol < 0 or dist_symbol >= DIST_SYMBOLS:
-        return Symbol(ERROR, pos, pos, litlen_bits=bits, dist_bits=dist_bits,
-                      error=INVALID_CODE, in_distance=True)
+        return Symbol(ERROR, pos, pos, litlen_bits=bits, dist_bits=dist_bits, error=INVALID_CODE,
+                      in_distance=True, end=at + max(dist_bits, 1))
     at += dist_bits
     extra = DIST_EXTRA[dist_symbol]
     if at + extra > end:

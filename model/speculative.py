@@ -26,6 +26,15 @@ def _no_entry(symbol):
     return symbol.kind == ERROR and not symbol.in_distance
 
 
+def crosses_next_end(symbol, chunk):
+    """True when a symbol of chunk's overrun would cross the next chunk's end.
+
+    An invalid code is judged by its end like any other symbol, and a slot that
+    no code reaches by its first bit (its end is one past that bit).
+    """
+    return symbol.end > CHUNK_BITS * (chunk + 2)
+
+
 def decode_pass(source, codes, chunk, start):
     """Decode chunk from start to its end, then on into the next chunk.
 
@@ -36,7 +45,6 @@ def decode_pass(source, codes, chunk, start):
     """
     data_end = source.end
     chunk_end = CHUNK_BITS * (chunk + 1)
-    reach = CHUNK_BITS * (chunk + 2)
     own, overrun, entries = [], [], []
     own_stop = overrun_stop = ""
     pos = start
@@ -49,7 +57,7 @@ def decode_pass(source, codes, chunk, start):
             else:
                 own_stop = "data end"
             break
-        if into_overrun and symbol.kind != ERROR and symbol.next > reach:
+        if into_overrun and crosses_next_end(symbol, chunk):
             overrun_stop = "chunk end"
             overrun.append(symbol)
             break
@@ -80,19 +88,20 @@ def overrun_verdict(run, entries, depth, cross_first=True):
 
     cross_first orders the two rules that can meet on one symbol: a symbol
     that would cross the next chunk's end and also sits on a window entry is
-    a miss when set, a link when clear.
+    a miss when set, a link when clear. An invalid code that crosses the end
+    takes these rules like any other symbol and is no error.
     """
     window = entries[:depth]
     slots = set(window)
     last = window[-1] if window else -1
     used = 0
     for symbol in run.overrun:
-        crossing = symbol.next > CHUNK_BITS * (run.chunk + 2) and symbol.kind != ERROR
+        crossing = crosses_next_end(symbol, run.chunk)
         if crossing and cross_first:
             return Verdict("miss", symbol.pos, used, "chunk end", symbol)
         if symbol.kind == EOB:
             return Verdict("end", symbol.pos, used + 1, "eob", symbol)
-        if symbol.kind == ERROR:
+        if symbol.kind == ERROR and not crossing:
             return Verdict("end", symbol.pos, used + 1, "error", symbol)
         if symbol.pos in slots:
             return Verdict("link", symbol.pos, used, "", symbol)

@@ -8,8 +8,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 
 from model import inflate  # noqa: E402
 from model.encoder import (BitWriter, code, code_length_code, dist_code, dynamic_block,  # noqa: E402
-                           fixed_block, limited_lengths, literal, match, run_length_code,
-                           write_fixed_block, write_header_fields)
+                           fixed_block, limited_lengths, literal, match, raw_bits, run_length_code,
+                           write_dynamic_block, write_fixed_block, write_header_fields, write_symbols)
 from model.inflate import BitSource, DeviceState, decode_job, inflate_stream, read_header  # noqa: E402
 from model.tables import Tables, decode_symbol_tables  # noqa: E402
 from model.textgen import english_like  # noqa: E402
@@ -187,6 +187,73 @@ class ErrorCodes(unittest.TestCase):
         _, state = decode_job(bytes([0b111]), 0, True, False, state)
         self.assertFalse(state.tables_valid)
         self.assertEqual(decode_job(fixed([literal(1)]), 0, False, False, state)[0].error, inflate.NO_TABLES)
+
+
+class DataEnd(unittest.TestCase):
+    """Codes that the data end cuts: invalid codes by their end, unused slots by their first bit."""
+
+    LITERALS = [literal(byte) for byte in b"cut"]
+    LITLEN = [3 if symbol in (99, 116, 117, 256, 257, 258, 259, 265) else 0 for symbol in range(286)]
+
+    def match_job(self, dist_lengths, after):
+        """Literals, length symbol 265 with extra bit 1, then the bits after; (writer, length code start)."""
+        writer = BitWriter()
+        write_dynamic_block(writer, self.LITERALS, False, self.LITLEN, dist_lengths, hdist=1, eob=False)
+        start = writer.count
+        write_symbols(writer, [code(265), raw_bits(1, 1)] + after, self.LITLEN, dist_lengths, eob=False)
+        return writer, start
+
+    @staticmethod
+    def decode(writer):
+        """Decode the writer's bits as a job whose START_BIT puts their end on a byte boundary."""
+        start_bit = -writer.count % 8
+        data = (writer.value << start_bit).to_bytes((writer.count + start_bit) // 8, "little")
+        return decode_job(data, start_bit, True, True)[0], start_bit
+
+    def test_no_distance_codes(self):
+        writer, start = self.match_job([0], [])
+        result, start_bit = self.decode(writer)
+        self.assertEqual((result.error, result.end_position, result.output), (0, start + start_bit, b"cut"))
+        for count in range(1, 9):
+            writer, _ = self.match_job([0], [raw_bits(0, count)])
+            result, start_bit = self.decode(writer)
+            self.assertEqual((result.error, result.end_position, result.output),
+                             (inflate.INVALID_CODE, start_bit, b"cut"), count)
+
+    def test_one_distance_code(self):
+        writer, start = self.match_job([1], [])
+        result, start_bit = self.decode(writer)
+        self.assertEqual((result.error, result.end_position), (0, start + start_bit))
+        writer, _ = self.match_job([1], [raw_bits(1, 1)])
+        result, start_bit = self.decode(writer)
+        self.assertEqual((result.error, result.end_position, result.output),
+                         (inflate.INVALID_CODE, start_bit, b"cut"))
+        writer, _ = self.match_job([1], [raw_bits(0, 1)])
+        result, start_bit = self.decode(writer)
+        self.assertEqual((result.error, result.output), (0, b"cut" + b"t" * 12))
+
+    def test_unused_slot_symbol(self):
+        writer, start = self.match_job([0], [raw_bits(0, 1)])
+        source = BitSource(writer.getvalue())
+        codes = read_header(source, 0).codes
+        symbol = inflate.decode_symbol(source, start, writer.count, codes)
+        self.assertEqual((symbol.kind, symbol.in_distance, symbol.end), (inflate.ERROR, True, writer.count))
+        self.assertIsNone(inflate.decode_symbol(source, start, writer.count - 1, codes))
+
+    def test_invalid_codes_by_their_end(self):
+        for symbols in ([code(286)], [code(287)], [code(257), dist_code(30)], [code(257), dist_code(31)]):
+            writer = BitWriter()
+            write_fixed_block(writer, self.LITERALS, False, eob=False)
+            start = writer.count
+            write_symbols(writer, symbols, *inflate.fixed_lengths(), eob=False)
+            whole = writer.count
+            for end in range(start + 1, whole + 1):
+                cut = BitWriter()
+                cut.write(writer.value, end)
+                result, start_bit = self.decode(cut)
+                expected = (inflate.INVALID_CODE, start_bit) if end == whole else (0, start + start_bit)
+                self.assertEqual((result.error, result.end_position, result.output), expected + (b"cut",),
+                                 (symbols, end))
 
 
 class Continuation(unittest.TestCase):

@@ -14,11 +14,11 @@ from model.encoder import (BitWriter, code, code_length_code, dist_code, dynamic
                            expand_symbols, from_symbols, length_symbol, limited_lengths, literal, match,
                            raw_bits, run_length_code, write_dynamic_block, write_fixed_block,
                            write_header_fields, write_symbols)
-from model.inflate import (DIST_BASE, DIST_EXTRA, DIST_SYMBOLS, EOB, ERROR,  # noqa: E402
+from model.inflate import (DIST_BASE, DIST_EXTRA, DIST_SYMBOLS, EOB, ERROR, INVALID_CODE,  # noqa: E402
                            JOB_MAX_BYTES, LENGTH_BASE, LENGTH_EXTRA, LITERAL, LITLEN_SYMBOLS, MATCH, decode_job,
                            decode_symbol, fixed_lengths, inflate_stream, start_job)
 from model.speculative import (CHUNK_BITS, LANES, WINDOW_DEPTHS, SpeculativeJob,  # noqa: E402
-                               restarts_for_every_depth)
+                               crosses_next_end, restarts_for_every_depth)
 from model.tables import DIST_ROOT_BITS, LL_ROOT_BITS, worst_case_entries  # noqa: E402
 from model.textgen import english_like  # noqa: E402
 
@@ -317,6 +317,8 @@ def errors(suite):
     good_job(suite, rng)
 
     cut_codes(suite)
+    cut_matches(suite)
+    crossing_unused_slot(suite)
 
 
 def cut_code_job(suite, literals, symbol, cut, note, fill_seed):
@@ -370,6 +372,118 @@ def cut_codes(suite):
             cut_code_job(suite, random_literals(rng, rng.randint(2, 6)), match_items, cut,
                          "distance symbol %d after length symbol %d, %d of its 5 bits in the data"
                          % (symbol, length, cut), 320 + cut)
+
+
+def cut_match_jobs(suite, rng, dist_lengths, table, fill_seed):
+    """A dynamic block of literals and a length code whose extra bits end on a byte boundary.
+
+    The first job ends there, the second one byte later. Ones follow the length
+    code in the data and in the job's last word, so the first distance bit
+    reads 1, which no code reaches in either distance table here. The first job
+    must end without error where the length code starts, the second with
+    INVALID_CODE.
+    """
+    literals = random_literals(rng, rng.randint(3, 6), b"ghijk")
+    symbol = rng.choice([265, 269, 273])
+    extra_bits = LENGTH_EXTRA[symbol - 257]
+    extra = rng.getrandbits(extra_bits)
+    litlen, _ = dynamic_lengths(literals + [match(LENGTH_BASE[symbol - 257] + extra, 1)])
+    items = [code(symbol), raw_bits(extra, extra_bits)]
+    options = dict(litlen_lengths=litlen, dist_lengths=dist_lengths, hdist=1, eob=False)
+    trial = BitWriter()
+    write_dynamic_block(trial, literals + items, False, **options)
+    start_bit = -trial.count % 8
+
+    writer = BitWriter()
+    if start_bit:
+        writer.write(random.Random(fill_seed).getrandbits(start_bit), start_bit)
+    write_dynamic_block(writer, literals, False, **options)
+    symbol_start = writer.count
+    write_symbols(writer, items, litlen, dist_lengths, eob=False)
+    cut = writer.count // 8
+    writer.write(-1, 16)
+    stream = writer.getvalue()
+
+    for more in (0, 1):
+        note = "%s, length symbol %d, data end %s its end" % (table, symbol, "one byte past" if more else "at")
+        job = suite.add(stream[:cut + more], start_bit=start_bit, header=True, new_stream=True, note=note,
+                        tail=stream[cut + more:cut + more + 1])
+        expected = (INVALID_CODE, start_bit) if more else (0, symbol_start)
+        if (job.error, job.end_position) != expected or job.output != expand_symbols(literals):
+            raise RuntimeError("%s: the model gives error %d, %d bytes, end %d"
+                               % (note, job.error, len(job.output), job.end_position))
+        try:
+            zlib_output = zlib.decompressobj(-15).decompress(zlib_view(job.data, start_bit))[1:]
+            zlib_error = False
+        except zlib.error:
+            zlib_output, zlib_error = b"", True
+        if zlib_error != bool(more) or (not more and zlib_output != job.output):
+            raise RuntimeError("%s: zlib does not agree" % note)
+    good_job(suite, rng)
+
+
+def zlib_view(data, start_bit):
+    """The job's bits from START_BIT on, behind fixed blocks that end on bit START_BIT mod 8.
+
+    zlib starts at bit 0 and can only be given whole bytes, so the data cannot
+    simply be shifted down. The lead is a block of one literal, 0xFF (19 bits)
+    for an odd START_BIT and 0x00 (18 bits) for an even one, then empty blocks
+    of 10 bits. It adds one byte to zlib's output.
+    """
+    writer = BitWriter()
+    write_fixed_block(writer, [literal(255 if start_bit % 2 else 0)], False)
+    while writer.count % 8 != start_bit:
+        write_fixed_block(writer, [], False)
+    writer.write(int.from_bytes(data, "little") >> start_bit, 8 * len(data) - start_bit)
+    return writer.getvalue()
+
+
+def cut_matches(suite):
+    rng = random.Random(331)
+    cut_match_jobs(suite, rng, [0], "no distance codes", 331)
+    cut_match_jobs(suite, rng, [1], "one distance code of length 1", 332)
+
+
+# Fixed lengths with 284 and 285 moved to 7 bits, so the code is complete
+# without 286 and 287 and literal 255 is still nine ones
+NINE_ONES_LITLEN = [8] * 144 + [9] * 112 + [7] * 24 + [8] * 4 + [7] * 2
+UNUSED_SLOT_AT = 2040
+
+
+def crossing_unused_slot(suite):
+    """Chunk 0's overrun meets a match whose length code ends at chunk 1's end, bit 2048.
+
+    The distance table has one code of length 1, the true distance bit is 0,
+    and chunk 1's last word, which the lane reads again past the end, has a 1
+    there. The lane then sees a slot that no code reaches, whose first bit lies
+    past chunk 1, so the match crosses the end and chunk 1 restarts at it.
+    Literals 255 keep chunk 1's guess out of step with the true path, and an
+    end-of-block just after the match ends the job in chunk 2.
+    """
+    header = BitWriter()
+    write_dynamic_block(header, [], False, NINE_ONES_LITLEN, [1], hdist=1, eob=False)
+    first = header.count
+    shift = next(count for count in range(9) if (UNUSED_SLOT_AT - first - 8 * count) % 9 == 0)
+    fill = (UNUSED_SLOT_AT - first - 8 * shift) // 9
+    symbols = [literal(0x41)] * shift + [literal(255)] * fill + [match(11, 1)]
+    data = dynamic_job(symbols, final=False, litlen_lengths=NINE_ONES_LITLEN, dist_lengths=[1], hdist=1)
+    note = "match from bit %d, one distance code, unused slot read at chunk 1's end" % UNUSED_SLOT_AT
+
+    job = SpeculativeJob(data, 0, True, True)
+    counts = set()
+    for order in (True, False):
+        report = job.run(max(WINDOW_DEPTHS), order, finish=False)[2]
+        verdict = report.chunks[0].verdict
+        counts.add(report.restarts)
+        if verdict is None or verdict.kind != "miss" or verdict.reason != "chunk end" \
+                or verdict.at != UNUSED_SLOT_AT \
+                or not repeated_word_reads_invalid(data, UNUSED_SLOT_AT, 2 * CHUNK_BITS):
+            raise RuntimeError("%s: chunk 0's overrun does not stop at the match" % note)
+    restarts = counts.pop() if len(counts) == 1 else None
+
+    added = suite.add(data, header=True, new_stream=True, note=note, restarts=restarts)
+    if added.error or added.output != zlib.decompressobj(-15).decompress(data):
+        raise RuntimeError("%s: the model and zlib disagree" % note)
 
 
 def long_dynamic_header(rng):
@@ -883,10 +997,10 @@ def verdict_without(run, entries, depth, cross_first, lost):
     slots = set(window[:lost] + window[lost + 1:])
     last = window[-1] if window else -1
     for symbol in run.overrun:
-        crossing = symbol.next > CHUNK_BITS * (run.chunk + 2) and symbol.kind != ERROR
+        crossing = crosses_next_end(symbol, run.chunk)
         if crossing and cross_first:
             return "miss"
-        if symbol.kind in (EOB, ERROR):
+        if symbol.kind == EOB or (symbol.kind == ERROR and not crossing):
             return "end"
         if symbol.pos in slots:
             return "link"
