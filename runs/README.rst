@@ -428,6 +428,26 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - -
      - -
      - 49.5%
+   * - r25
+     - lane
+     - 024cf53 RTL, eec567f flow and sign-off
+     - synthesis to ECO by ``make lane`` on an empty build folder, views, full sign-off: SIGNOFF PASS, 28 passed; detailed route 11,097 to 0 violations in ten passes
+     - +57.6
+     - 0.0
+     - +10.1
+     - 0
+     - 0
+     - 18,829 logic cells; 53.6%
+   * - r25
+     - top
+     - 024cf53 RTL, 8e42786 flow
+     - global route by ``make top-route``, after the SLVT swap; detailed route started
+     - -112.6
+     - -9,140
+     - -39.0 (fast)
+     - 0
+     - 21,314 after the first pass
+     - 43,088 logic cells; 49.6%
    * - r26
      - top
      - RTL 024cf53, generator c9bfc25, runner 5ae7324 (run from the working tree before that commit)
@@ -439,4 +459,4 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - -
      - -
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``, ``r22_top_port_skew.rst``, ``r23_top_port_skew_eco.rst``, ``r24_top_clock_skew_and_rebuild.rst``, ``r26_throughput_ratio.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r20 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r20), ``infl_place.png`` the placed top of r21, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS as signed off in r24 (SIGNOFF PASS).
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``, ``r22_top_port_skew.rst``, ``r23_top_port_skew_eco.rst``, ``r24_top_clock_skew_and_rebuild.rst``, ``r25_invalid_codes_rebuild.rst``, ``r26_throughput_ratio.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r25 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r25, SIGNOFF PASS), ``infl_place.png`` the placed top of r25, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS as signed off in r24 (SIGNOFF PASS), of the RTL before 024cf53.
