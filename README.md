@@ -44,7 +44,7 @@ Open:
 - Shift timing of `scan_en` and `test_mode` and the flat check's 10% derate on every SRAM are in the constraints and scripts (8e42786) but are judged on no final layout yet. So far: sign-off's early runs on the lane's placement and the top's synthesis pass sdc, constrained and exceptions with the new SDCs (the top's new `scan_en` to `reg_clk` bound matches no path before scan insertion, which only an early run allows), and on the lane's tree stage a session of our own read `scan_en` paths with +4,399 ps of setup and +32.7 ps of hold at slow in shift (placement parasitics, kit Liberty).
 - The flow around the top's rebuild from the DEF: the third ECO round reroutes top wires that lie on a lane's own metal, which the lane's abstract leaves open under its pin windows; the lasting fix is an abstract whose windows leave that metal out. The rebuild cuts the top's M5 strap east of lane 2 back off the lane's bounding-box obstruction; the grid script should leave it out in the first place. The rebuilt database has no global connection rules and no route guides, so the rounds after it set the rules again and keep the wires of nets that they cannot reroute (cd7bf1b); a rebuild that kept both would let them reroute neighbours as the earlier rounds do.
 - The clock tree, flat: closed in r24 (skew 97.7, 86.0 and 84.1 ps, insertion 600.0, 471.8 and 401.0 ps), but with little room. Insertion at slow is 599.97 ps against 600, set by a sink inside lane 1 behind the trunk, which the swaps leave alone; the lanes' pins are reached at about 330 ps at slow, with the trunk on M4 and M5 where the plan puts it on M6 and M7. A trial with SLVT trunk buffers came out 44 ps earlier at the tree stage, and moving all inner clock nets to M6 and M7 took 100 ps off the insertion at global route but detoured signal nets (setup -1,220 ps), so neither change is committed (r21 record). Any later change that makes the lanes' clock later breaks insertion, and any that makes the top's sinks earlier breaks skew, until the trunk is raised.
-- Own final-layout checks on r24's sign-off run (`make check-final`), all eight pass: check-flat-timing (setup +9.0 ps, hold +5.8 ps), check-clock-tree (above), check-outline, check-slvt (top's own 8.37%), check-scan-flush, check-clock-slew (no SDC limits clock-path slew, so it has nothing to hold), the four-state check on the final netlists and check-ir-budget (VSS 2.491% at 1.25 times peak, VDD 2.474%). signoff/pending holds no row.
+- Own final-layout checks on r24's sign-off run (`make check-final`), all eight pass: check-flat-timing (setup +9.0 ps, hold +5.8 ps, with the lanes' token buffers and distance tables derated by 5% where 10% was due, which can hide up to about 11 ps on the token read data), check-clock-tree (above), check-outline, check-slvt (top's own 8.37%), check-scan-flush, check-clock-slew (no SDC limits clock-path slew, so it has nothing to hold), the four-state check on the final netlists and check-ir-budget (VSS 2.491% at 1.25 times peak, VDD 2.474%). signoff/pending holds no row.
 - `make signoff` and `make views` have not yet run to the end from a clean checkout. r24's clean rebuild on the RTL of f283d7e showed the lane repeating r20 byte for byte (netlist, DEF, LEF and Liberty views) and the top repeating r21's reports line for line through its finish, but it was cut short in the top's second ECO round when the build folder was lost between sessions. r25 is the next such rebuild, on the new RTL (below). `make views` writes the top's LEF and one Liberty view a corner, each corner in a session of its own; its abstract step was run by hand for each corner on r24's layout (r24 record), but `make views` itself has not run.
 - The top's own logic is 43,088 cells against the requirement's estimate of 16,000 (under the sign-off bar of 48,000); the lane is 18,829 logic cells (r25 synthesis) against 22,000 at the largest allowed sync depth.
 - Icarus 13 cannot read the stitcher's variable indices into packed arrays, so the four-state X check runs on the synthesized netlists rather than the RTL. Nor can it compile the testbench (member selects on function results), which sign-off builds with Verilator; the ratio sweep (r26) and the test runs of 024cf53 and eec567f used a Verilator build with sign-off's flags.
