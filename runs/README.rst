@@ -441,13 +441,23 @@ Each row is one run of the flow or the sign-off command that decided something. 
    * - r25
      - top
      - 024cf53 RTL, 8e42786 flow
-     - global route by ``make top-route``, after the SLVT swap; detailed route started
+     - global route by ``make top-route``, after the SLVT swap
      - -112.6
      - -9,140
      - -39.0 (fast)
      - 0
-     - 21,314 after the first pass
+     - -
      - 43,088 logic cells; 49.6%
+   * - r25
+     - top
+     - 024cf53 RTL, 8e42786 flow
+     - detailed route (21,314 to 0 violations in five passes) and finish by ``make top``; first ECO round started
+     - -57.3
+     - -2,639
+     - -39.5 (fast)
+     - 0
+     - 0
+     - 49.6%
    * - r26
      - top
      - RTL 024cf53, generator c9bfc25, runner 5ae7324 (run from the working tree before that commit)

@@ -90,9 +90,21 @@ The top's synthesis gives 43,088 logic cells. Placement and the tree ran on the 
     Endpoint: u_header.bit_count[5]$_SDFF_PP0_       clock network delay 550.9
                                                      slack -112.6 (VIOLATED)
 
-The worst path lies inside the header, with 234 ps between its launching and capturing clock, and the clock pins read up to 340.8 ps of slew on the global-route estimate. r21 showed the same pattern (clock 578.5 to 764.6 ps at global route, 482.4 to 682.0 ps on the routed layout, setup -36.2 ps going to -2.8 ps at the finish), so the detailed route was started on this global route, against the rule of starting it only with timing nearly met, to be judged at the finish stage. Its first pass left 21,314 violations (r21: 21,234). What the header's late branch is was not traced.
+The worst path lies inside the header, with 234 ps between its launching and capturing clock, and the clock pins read up to 340.8 ps of slew on the global-route estimate. r21 showed the same pattern (clock 578.5 to 764.6 ps at global route, 482.4 to 682.0 ps on the routed layout, setup -36.2 ps going to -2.8 ps at the finish), so the detailed route was started on this global route, against the rule of starting it only with timing nearly met, to be judged at the finish stage. What the header's late branch is was not traced.
+
+The detailed route reached no violations in its fifth pass, in 57 min on twelve threads (peak 29.7 GB), one pass fewer than r21's six::
+
+    violations after each pass: 21,314  3,412  2,431  105  0
+
+The finish stage, with the SPEF read back, reads setup -57.3 ps at slow (total -2.6 ns) and hold -39.5 ps at fast (total -2.4 ns), against -2.8 ps and -38.1 ps at r21's finish. The worst setup path is still the header's, now launched at 672.4 ps and captured at 449.7 ps, and the clock is further apart than r21's::
+
+    clk      slow      8773 pins, insertion  476.3 to  705.4 ps, skew 229.0 ps, clock-pin slew 284.6 ps
+    (r21 finish:                      482.4 to  682.0 ps, skew 199.6 ps)
+    max slew: 170 pins over 320 ps at slow, the worst 504.4 ps (r21 finish: 8 pins)
+
+The worst hold path ends at a history SRAM (``g_history[1].u_history.wdata[204]`` to its macro, -39.5 ps at fast). The first ECO round, which mends the tree, the ports and slew, was running when this record was written.
 
 Not run yet
 -----------
 
-The top's detailed route was still running when this record was written. Its finish, its ECO rounds, ``make views``, the top's full sign-off run, the flat checks (``make check-final``, with the new derate on every SRAM) and the layout picture of the routed top are still to come. The top's layout picture in ``runs/infl_route.png`` is r24's, of the RTL before 024cf53; ``runs/infl_place.png`` is this run's placed top, and ``runs/infl_lane_place.png`` and ``runs/infl_lane_route.png`` this run's lane.
+The top's ECO rounds, ``make views``, the top's full sign-off run, the flat checks (``make check-final``, with the new derate on every SRAM) and the layout picture of the routed top are still to come. The top's layout picture in ``runs/infl_route.png`` is r24's, of the RTL before 024cf53; ``runs/infl_place.png`` is this run's placed top, and ``runs/infl_lane_place.png`` and ``runs/infl_lane_route.png`` this run's lane.
