@@ -102,6 +102,8 @@ The finish stage, with the SPEF read back, reads setup -57.3 ps at slow (total -
     (r21 finish:                      482.4 to  682.0 ps, skew 199.6 ps)
     max slew: 170 pins over 320 ps at slow, the worst 504.4 ps (r21 finish: 8 pins)
 
+A session of our own on the finished layout (finish.odb and finish.spef at slow, the flow SDC) expands both clocks of that path. They share the trunk, the tap and the top's tree down to ``clkbuf_0_clk_regs`` (277.6 ps) and then part. The capturing branch takes six more stages of 22 to 30 ps each and a leaf of 54 ps, to 449.7 ps. The launching branch has three stages that each take 79 to 87 ps (``clkbuf_1_1_1_clk_regs``, ``clkbuf_3_5_1_clk_regs`` and the leaf ``clkbuf_leaf_100_clk_regs``, whose loads are long wires), to 672.4 ps. So the skew comes from the tree's own branches over the top's half of the die below the lanes, not from the trunk, and a mend has to balance those branches or move the header's ``cl_len`` registers nearer their leaf; neither was tried here.
+
 The worst hold path ends at a history SRAM (``g_history[1].u_history.wdata[204]`` to its macro, -39.5 ps at fast). The first ECO round, which mends the tree, the ports and slew, was running when this record was written.
 
 Not run yet
