@@ -451,11 +451,21 @@ Each row is one run of the flow or the sign-off command that decided something. 
    * - r25
      - top
      - 024cf53 RTL, 8e42786 flow
-     - detailed route (21,314 to 0 violations in five passes) and finish by ``make top``; first ECO round started
+     - detailed route (21,314 to 0 violations in five passes) and finish by ``make top``
      - -57.3
      - -2,639
      - -39.5 (fast)
      - 0
+     - 0
+     - 49.6%
+   * - r25
+     - top
+     - 024cf53 RTL, 8e42786 flow
+     - first ECO round by ``make top`` (two attempts, 11,526 nets rerouted); second round started
+     - -59.2
+     - -2,784
+     - -15.6 (fast)
+     - -
      - 0
      - 49.6%
    * - r26

@@ -104,9 +104,15 @@ The finish stage, with the SPEF read back, reads setup -57.3 ps at slow (total -
 
 A session of our own on the finished layout (finish.odb and finish.spef at slow, the flow SDC) expands both clocks of that path. They share the trunk, the tap and the top's tree down to ``clkbuf_0_clk_regs`` (277.6 ps) and then part. The capturing branch takes six more stages of 22 to 30 ps each and a leaf of 54 ps, to 449.7 ps. The launching branch has three stages that each take 79 to 87 ps (``clkbuf_1_1_1_clk_regs``, ``clkbuf_3_5_1_clk_regs`` and the leaf ``clkbuf_leaf_100_clk_regs``, whose loads are long wires), to 672.4 ps. So the skew comes from the tree's own branches over the top's half of the die below the lanes, not from the trunk, and a mend has to balance those branches or move the header's ``cl_len`` registers nearer their leaf; neither was tried here.
 
-The worst hold path ends at a history SRAM (``g_history[1].u_history.wdata[204]`` to its macro, -39.5 ps at fast). The first ECO round, which mends the tree, the ports and slew, was running when this record was written.
+The worst hold path ends at a history SRAM (``g_history[1].u_history.wdata[204]`` to its macro, -39.5 ps at fast). The first ECO round added 22 port buffers, moved one ``reg_clk`` feed buffer and rerouted 11,526 nets. Its first attempt stopped on two new pins without access (``u_bankport.g_lane[2].queue[1][5]`` and ``u_regs.job_error[2]``, besides the two of ``flow/eco_access_infl.txt``), and the second, with them listed, reached no violations in seven passes (22,967 1,656 964 25 2 2 0), in about 2 h 10 min for both attempts. It leaves setup where it was and takes most of the hold misses::
+
+    setup_wns_slow_ps -59.2   setup_tns_slow_ps -2783.5   hold_wns_fast_ps -15.6   hold_tns_fast_ps -22.5
+    clk      slow      8773 pins, insertion  475.5 to  702.3 ps, skew 226.9 ps, clock-pin slew 298.6 ps
+    max slew: 14 pins over the limit at slow
+
+(r21's first round: -1.5 ps, -17.6 ps, 484.6 to 640.7 ps and a clock-pin slew of 45.4 ps.) The second round was running when this record was written.
 
 Not run yet
 -----------
 
-The top's ECO rounds, ``make views``, the top's full sign-off run, the flat checks (``make check-final``, with the new derate on every SRAM) and the layout picture of the routed top are still to come. The top's layout picture in ``runs/infl_route.png`` is r24's, of the RTL before 024cf53; ``runs/infl_place.png`` is this run's placed top, and ``runs/infl_lane_place.png`` and ``runs/infl_lane_route.png`` this run's lane.
+The top's ECO rounds from the second on, ``make views``, the top's full sign-off run, the flat checks (``make check-final``, with the new derate on every SRAM) and the layout picture of the routed top are still to come. The top's layout picture in ``runs/infl_route.png`` is r24's, of the RTL before 024cf53; ``runs/infl_place.png`` is this run's placed top, and ``runs/infl_lane_place.png`` and ``runs/infl_lane_route.png`` this run's lane.
