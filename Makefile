@@ -288,9 +288,10 @@ $(TOP)/final.odb: $(TOP)/finish.hash
 	@cat $(TOP)/reports/final_summary.txt
 
 # The top's ECO runs in rounds: the first mends the tree and the ports on
-# the finished layout, the second repairs setup, far clock sinks and the
-# SRAMs' clock arrival on the first round's extracted wires (eco1.odb, a copy
-# of its final layout). A third round buffers ports that still meet more
+# the finished layout; a tree round takes two links of the register tree off
+# bank SRAM 2, on the first round's layout (eco1.odb, a copy of its final
+# layout; flow/eco_tree_infl.tcl); the second repairs setup, far clock sinks
+# and the SRAMs' clock arrival on the tree round's extracted wires. A third round buffers ports that still meet more
 # than a buffer and reroutes top wires that lie on a lane's own metal
 # (flow/eco_edge_infl.tcl). Pins still over their slew limit then get an
 # SLVT driver, which changes no wire (flow/eco_vt_infl.tcl). The database is
@@ -324,7 +325,15 @@ $(TOP)/eco_r1.done: $(TOP)/eco_r1.hash
 	$(SNAPSHOT) save r1
 	cp $< $@
 
-$(TOP)/eco_r2.hash: $(TOP)/eco_r1.done FORCE
+$(TOP)/eco_tree.hash: $(TOP)/eco_r1.done FORCE
+	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_tree_infl.tcl
+
+$(TOP)/eco_tree.done: $(TOP)/eco_tree.hash
+	$(TOP_ECO_ENV) scripts/eco_run.sh $(TOP) flow/eco_tree_infl.tcl
+	$(SNAPSHOT) save tree
+	cp $< $@
+
+$(TOP)/eco_r2.hash: $(TOP)/eco_tree.done FORCE
 	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco2_infl.tcl
 
 $(TOP)/eco_r2.done: $(TOP)/eco_r2.hash

@@ -1,13 +1,14 @@
-# The top's second ECO round, on the first round's routed layout and its SPEF
-# (eco1.odb, eco1.spef): the repairs that need the first round's extracted
-# wires, then the same reroute of the touched nets.
+# The top's second ECO round, on the routed layout and SPEF of the register
+# tree's round after the first (eco_tree/final.odb and .spef, from
+# flow/eco_tree_infl.tcl): the repairs that need extracted wires and the
+# tree as built, then the same reroute of the touched nets.
 #
 # On r18, the first round's layout, sign-off read setup -181.0 ps at slow on
 # 355 endpoints, the worst into the address of a history SRAM whose clock the
 # first round moved one level up; four clock pins over 60 ps at typical, each
 # 23 um from its leaf buffer; and 63 slews, the worst behind a hold buffer.
 
-set eco_input $::env(OUT)/eco1
+set eco_input $::env(OUT)/eco_tree/final
 set eco_stage eco2
 source flow/eco_open.tcl
 
