@@ -195,6 +195,76 @@ proc may_try {name} {
 set swapped {}
 set blocked {}
 set stuck {}
+
+# Top sinks over their corner's ceiling
+# A top sink already over the ceiling would send every swap below back. On
+# r25's layout (r27) the second round's clock shift put history SRAM 0's clock
+# pin at 602.9 ps at slow in the flow's timing, over the flat insertion limit
+# of 600 ps. Each sink over its ceiling at some corner is brought under it
+# first: the clock cells on its path below the trunk (buffers, clock gates
+# and the SRAM feeds' delay cells), from the sink up, take their next faster
+# threshold (RVT to LVT, LVT to SLVT; same footprint, no wire moves), one at a
+# time, while the sink is still over. A swap goes back if it takes the worst
+# setup or hold slack below the bounds above. A corner whose latest sink is
+# still over its ceiling afterwards keeps that latest sink as its ceiling for
+# the swaps below, so that they can still go in, and says so: the flat check
+# then fails on insertion.
+proc faster_twin {ref} {
+    if {[regexp {^(.*)_R$} $ref -> base]} { return ${base}_L }
+    if {[regexp {^(.*)_L$} $ref -> base]} { return ${base}_SL }
+    return ""
+}
+proc lowered_cell {cell} {
+    set ref [get_property $cell ref_name]
+    return [expr {[string match BUF* $ref] || [string match ICG* $ref] || [string match HB* $ref]}]
+}
+proc over_corners {pin} {
+    set over {}
+    dict for {corner time} [sink_arrivals $pin] {
+        if {$time > [dict get $::ceilings $corner]} { lappend over $corner }
+    }
+    return $over
+}
+sta::worst_slack_cmd max
+set over_sinks [lmap pin $sinks { if {![llength [over_corners $pin]]} continue; set pin }]
+puts "eco clock vt: [llength $over_sinks] top sinks over their ceiling before the swaps"
+set lowered 0
+foreach pin $over_sinks {
+    set cell [driver_cell $pin]
+    while {$cell ne "" && [lowered_cell $cell]} {
+        set name [get_full_name $cell]
+        if {[dict exists $trunk $name]} break
+        sta::worst_slack_cmd max
+        if {![llength [over_corners $pin]]} break
+        set before [get_property $cell ref_name]
+        set after [faster_twin $before]
+        if {$after ne "" && ![dict exists $swapped $name] && [llength [get_lib_cells -quiet */$after]]} {
+            replace_cell $cell [lindex [get_lib_cells */$after] 0]
+            set setup [sta::worst_slack_cmd max]
+            set hold [sta::worst_slack_cmd min]
+            if {$setup < $keep_setup || $hold < $keep_hold} {
+                replace_cell $cell [lindex [get_lib_cells */$before] 0]
+                puts [format "eco clock vt: %s back to %s (setup %.1f ps, hold %.1f ps)" $name $before [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+            } else {
+                dict set swapped $name [list $before [sta::sta_to_db_inst $cell]]
+                incr lowered
+                puts [format "eco clock vt: %s %s to %s, for %s over its ceiling; setup %.1f ps, hold %.1f ps" $name $before $after \
+                    [get_full_name $pin] [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+            }
+        }
+        set cell [driver_cell [clock_input $cell]]
+    }
+}
+sta::worst_slack_cmd max
+dict for {corner range} [spans] {
+    set latest [lindex $range 1]
+    if {$latest > [dict get $ceilings $corner]} {
+        puts [format "eco clock vt: the top's latest sink at %s is still %.1f ps, over the ceiling of %.1f ps; the swaps below keep it as their ceiling" \
+            $corner [expr {$latest * 1e12}] [expr {[dict get $ceilings $corner] * 1e12}]]
+        dict set ceilings $corner $latest
+    }
+}
+puts "eco clock vt: $lowered cells to a faster threshold for sinks over their ceiling"
 set tries 0
 while {[llength [set short [earliest_short]]]} {
     lassign $short pin corner time
