@@ -291,21 +291,25 @@ $(TOP)/final.odb: $(TOP)/finish.hash
 # the finished layout; a tree round takes two links of the register tree off
 # bank SRAM 2, on the first round's layout (eco1.odb, a copy of its final
 # layout; flow/eco_tree_infl.tcl); the second repairs setup, far clock sinks
-# and the SRAMs' clock arrival on the tree round's extracted wires. A third round buffers ports that still meet more
-# than a buffer and reroutes top wires that lie on a lane's own metal
-# (flow/eco_edge_infl.tcl). Pins still over their slew limit then get an
-# SLVT driver, which changes no wire (flow/eco_vt_infl.tcl). The database is
-# then built again from the DEF with the lane's final view, the floorplan's
-# core area and the supply shapes off the blocks' obstructions
-# (flow/relink_infl.tcl). A fourth round takes the output queue's clock one
-# stage earlier for sign-off's port skew (flow/eco_skew_infl.tcl), a fifth
-# mends the hold misses that this leaves on scan hops (flow/eco_hold_infl.tcl),
-# and threshold swaps then repair setup into the queue without a reroute
-# (flow/eco_skew_vt_infl.tcl). Clock buffers that bring the top's sinks more
-# than the skew limit ahead of the lanes' latest sink then become RVT, again
-# without a reroute (flow/eco_clock_vt_infl.tcl, with the floor that
+# and the SRAMs' clock arrival on the tree round's extracted wires. Pins
+# still over their slew limit then get an SLVT driver, which changes no wire
+# (flow/eco_vt_infl.tcl). The database is then built again from the DEF with
+# the lane's final view, the floorplan's core area and the supply shapes off
+# the blocks' obstructions (flow/relink_infl.tcl). A further round takes the
+# output queue's clock one stage earlier for sign-off's port skew
+# (flow/eco_skew_infl.tcl), the next mends the hold misses that this leaves
+# on scan hops (flow/eco_hold_infl.tcl), and threshold swaps then repair setup
+# into the queue without a reroute (flow/eco_skew_vt_infl.tcl). Clock cells
+# then take a faster threshold where a top sink comes after the lanes' latest,
+# and RVT where it comes more than the skew limit before it, again without a
+# reroute (flow/eco_clock_vt_infl.tcl, with the floor and ceiling that
 # scripts/clock_floor.py takes from the flow's flat timing). The final DEF is
-# checked against the lanes' metal once more.
+# checked against the lanes' metal.
+#
+# flow/eco_edge_infl.tcl, the round that buffered ports meeting more than a
+# buffer and rerouted top wires on a lane's own metal after the second round,
+# found neither on r25's layout (0 port buffers, 0 of 1,733 nets to lane pins
+# on a lane's metal) and is out of the chain; make top at c3dafa1 runs it.
 #
 # Each round has its own stamp (build/infl/eco_ROUND.hash, .done) and keeps
 # its layout (build/infl/eco_ROUND/), so that a chain cut short, as by the end
@@ -341,21 +345,11 @@ $(TOP)/eco_r2.done: $(TOP)/eco_r2.hash
 	$(SNAPSHOT) save r2
 	cp $< $@
 
-$(TOP)/eco_edge.hash: $(TOP)/eco_r2.done FORCE
-	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_edge_infl.tcl scripts/lane_edge_metal.py $(LANE)/final.gds
-
-$(TOP)/eco_edge.done: $(TOP)/eco_edge.hash
-	$(SNAPSHOT) restore r2
-	$(LAYOUT_PYTHON) scripts/lane_edge_metal.py $(LANE)/final.gds $(LANE)/infl_lane.lef $(TOP)/final.def $(TOP)/lane_edge.tcl
-	$(TOP_ECO_ENV) scripts/eco_run.sh $(TOP) flow/eco_edge_infl.tcl
-	$(SNAPSHOT) save edge
-	cp $< $@
-
-$(TOP)/eco_vt.hash: $(TOP)/eco_edge.done FORCE
+$(TOP)/eco_vt.hash: $(TOP)/eco_r2.done FORCE
 	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_vt_infl.tcl
 
 $(TOP)/eco_vt.done: $(TOP)/eco_vt.hash
-	$(SNAPSHOT) restore edge
+	$(SNAPSHOT) restore r2
 	$(TOP_ECO_ENV) $(OPENROAD) flow/eco_vt_infl.tcl > $(TOP)/eco_vt_infl.log 2>&1 || (tail -30 $(TOP)/eco_vt_infl.log; false)
 	$(SNAPSHOT) save vt
 	cp $< $@
@@ -417,7 +411,7 @@ $(TOP)/eco.done: $(TOP)/eco.hash
 	$(STREAM) $(TOP)/final.def $(TOP)/final.gds --top infl --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(LANE)/infl_lane.lef \
 		--cells $(CELL_GDS) --block $(LANE)/final.gds > $(TOP)/stream.log 2>&1 || (tail -30 $(TOP)/stream.log; false)
 	$(LAYOUT_PYTHON) scripts/lane_edge_metal.py $(LANE)/final.gds $(LANE)/infl_lane.lef $(TOP)/final.def $(TOP)/lane_edge_final.tcl --expect-none
-	@cat $(TOP)/reports/eco2_summary.txt $(TOP)/reports/eco_edge_summary.txt $(TOP)/reports/relink_summary.txt \
+	@cat $(TOP)/reports/eco2_summary.txt $(TOP)/reports/relink_summary.txt \
 		$(TOP)/reports/eco_skew_vt_summary.txt $(TOP)/reports/eco_clock_vt_summary.txt
 	cp $< $@
 

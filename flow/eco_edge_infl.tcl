@@ -1,6 +1,12 @@
 # The top's third ECO round, on the second round's routed layout: the ports
 # and the lanes' edges, as sign-off judged them on r21.
 #
+# Out of the Makefile's chain: on r25's layout after the second round it
+# found no port to buffer and none of the 1,733 nets to lane pins on a lane's
+# own metal, so it only rerouted the nets of flow/eco_access_infl.txt (r27).
+# make top at c3dafa1 runs it; the final DEF is still checked against the
+# lanes' metal (scripts/lane_edge_metal.py --expect-none in the Makefile).
+#
 # - A port whose net reaches a flop beside a buffer gets a buffer of its own.
 #   The first round buffers a port that meets logic, and counts a flop or a
 #   buffer as no logic; the second round's slew repair then put a buffer on
