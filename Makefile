@@ -295,11 +295,9 @@ $(TOP)/final.odb: $(TOP)/finish.hash
 # still over their slew limit then get an SLVT driver, which changes no wire
 # (flow/eco_vt_infl.tcl). The database is then built again from the DEF with
 # the lane's final view, the floorplan's core area and the supply shapes off
-# the blocks' obstructions (flow/relink_infl.tcl). A further round takes the
-# output queue's clock one stage earlier for sign-off's port skew
-# (flow/eco_skew_infl.tcl), the next mends the hold misses that this leaves
-# on scan hops (flow/eco_hold_infl.tcl), and threshold swaps then repair setup
-# into the queue without a reroute (flow/eco_skew_vt_infl.tcl). Clock cells
+# the blocks' obstructions (flow/relink_infl.tcl). A further round mends
+# the hold misses that are left (flow/eco_hold_infl.tcl), and threshold swaps
+# then repair setup without a reroute (flow/eco_skew_vt_infl.tcl). Clock cells
 # then take a faster threshold where a top sink comes after the lanes' latest,
 # and RVT where it comes more than the skew limit before it, again without a
 # reroute (flow/eco_clock_vt_infl.tcl, with the floor and ceiling that
@@ -310,6 +308,12 @@ $(TOP)/final.odb: $(TOP)/finish.hash
 # buffer and rerouted top wires on a lane's own metal after the second round,
 # found neither on r25's layout (0 port buffers, 0 of 1,733 nets to lane pins
 # on a lane's metal) and is out of the chain; make top at c3dafa1 runs it.
+# flow/eco_skew_infl.tcl, the round that took the output queue's clock one
+# stage earlier for sign-off's port skew (r23), is out of the chain too: on
+# r25's layout after the second round the 430 port registers read 21.4 ps
+# before to 38.4 ps after the mean at slow (flow timing, midpoint of early
+# and late arrival; limit 62.5 ps), the queue the latest, so the move would
+# put the queue early instead; make top at c3dafa1 runs it.
 #
 # Each round has its own stamp (build/infl/eco_ROUND.hash, .done) and keeps
 # its layout (build/infl/eco_ROUND/), so that a chain cut short, as by the end
@@ -363,20 +367,11 @@ $(TOP)/eco_relink.done: $(TOP)/eco_relink.hash
 	$(SNAPSHOT) save relink
 	cp $< $@
 
-$(TOP)/eco_skew.hash: $(TOP)/eco_relink.done FORCE
-	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_skew_infl.tcl
-
-$(TOP)/eco_skew.done: $(TOP)/eco_skew.hash
-	$(SNAPSHOT) restore relink
-	$(TOP_ECO_ENV) scripts/eco_run.sh $(TOP) flow/eco_skew_infl.tcl
-	$(SNAPSHOT) save skew
-	cp $< $@
-
-$(TOP)/eco_hold.hash: $(TOP)/eco_skew.done FORCE
+$(TOP)/eco_hold.hash: $(TOP)/eco_relink.done FORCE
 	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_hold_infl.tcl
 
 $(TOP)/eco_hold.done: $(TOP)/eco_hold.hash
-	$(SNAPSHOT) restore skew
+	$(SNAPSHOT) restore relink
 	$(TOP_ECO_ENV) scripts/eco_run.sh $(TOP) flow/eco_hold_infl.tcl
 	$(SNAPSHOT) save hold
 	cp $< $@

@@ -1,6 +1,11 @@
 # The top's fourth ECO round: the output queue's clock, earlier by one stage
 # of the tree above its leaves.
 #
+# Out of the Makefile's chain: on r25's layout after the second round the 430
+# port registers read 21.4 ps before to 38.4 ps after the mean at slow, the
+# queue the latest, within the limit of 62.5 ps, and the move would put the
+# queue early instead (r27). make top at c3dafa1 runs it.
+#
 # Sign-off's clocks check holds every register on a port path within 5% of
 # the period (62.5 ps) of the mean clock arrival over the core clock's
 # registers, at every corner. It takes a register's arrival as the midpoint

@@ -1,14 +1,12 @@
-# The top's step after the fourth ECO round: setup into the output queue by
-# threshold swaps on the round's extracted wires.
+# The top's threshold step after the hold round: setup by threshold swaps on
+# the round's extracted wires, on every failing path.
 #
-# The fourth round (flow/eco_skew_infl.tcl) takes the output queue's clock
-# earlier, and with it the capture edge of the paths into the queue. On r22's
-# layout the worst of them started at the stitcher's place[111], place[119]
-# and place[123] and had 35.9 to 79.3 ps at slow in sign-off's timing, with
-# two of the hold buffers (HB4xp67, about 110 ps each at slow) that an earlier
-# repair put there while the queue's clock came late. An SLVT twin has the
-# same footprint and pins, so nothing moves, no wire changes and the SPEF
-# stays valid; only the GDS is streamed again (as flow/eco_vt_infl.tcl).
+# It was written for the paths into the output queue that the port-skew round
+# (flow/eco_skew_infl.tcl, out of the chain since r25's layout) made tighter:
+# on r22's layout the worst of them started at the stitcher's place[111],
+# place[119] and place[123]. An SLVT twin has the same footprint and pins, so
+# nothing moves, no wire changes and the SPEF stays valid; only the GDS is
+# streamed again (as flow/eco_vt_infl.tcl).
 #
 # Each failing path's combinational cells go from RVT or LVT to SLVT, as at
 # the global route (flow/vt_swap.tcl). repair_timing with threshold swaps

@@ -29,6 +29,22 @@ regexp {\nCOMPONENTS (\d+) ;} $text -> components
 regexp {\nNETS (\d+) ;} $text -> nets
 regexp {\nSPECIALNETS (\d+) ;} $text -> special
 incr nets $special
+# A supply net that also has a regular connection stands in both sections
+# and is one net of the block: on r25's layout VDD and VSS list one buffer's
+# pins (place15266) among their regular connections.
+set specials_start [string first "\nSPECIALNETS " $text]
+set specials_end [string first "\nEND SPECIALNETS" $text]
+set nets_start [string first "\nNETS " $text]
+set nets_end [string first "\nEND NETS" $text]
+set regular [string range $text $nets_start $nets_end]
+foreach {line name} [regexp -all -inline -line {^\s*- (\S+)} [string range $text $specials_start $specials_end]] {
+    regsub -all {\W} $name {\\&} quoted
+    if {[regexp -line "^\\s*- $quoted " $regular]} {
+        incr nets -1
+        puts "relink: $name stands among both the special and the regular nets"
+    }
+}
+unset regular
 if {[llength [$block getInsts]] != $components || [llength [$block getNets]] != $nets} {
     error "relink: the block has [llength [$block getInsts]] instances and [llength [$block getNets]] nets, the DEF $components and $nets, its special nets included"
 }
