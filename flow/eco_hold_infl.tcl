@@ -35,5 +35,38 @@ unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 2 -max_buffer_percent 1
 set_dont_use $delay_cells
 
+# Cells whose pins the router found without access on this layout
+# On r25's layout (r27) the SE pin of g_history[1].u_history.wdata[154], a
+# scan flop between two hold buffers, had no access point after the second
+# round: the edge round stopped on it, and this round stopped on it twice,
+# the second time with the flop's nets rerouted from the start
+# (scripts/eco_run.sh). Such a cell, and any that a start of this round adds
+# to OUT/eco_access.txt beyond the committed list, is shifted by one site, so
+# that the round's legalization places it again with a free site on each side
+# (flow/eco_close.tcl pads every cell that moved) and its nets are rerouted.
+set seeds {}
+if {[file exists flow/eco_access_$level.txt]} {
+    foreach line [split [read [set handle [open flow/eco_access_$level.txt]]][close $handle] "\n"] {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        dict set seeds [string trim $line] 1
+    }
+}
+set unreachable [list {g_history\[1\].u_history.wdata\[154\]$_DFF_P_}]
+if {[file exists $out/eco_access.txt]} {
+    foreach line [split [read [set handle [open $out/eco_access.txt]]][close $handle] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [dict exists $seeds $line] || $line in $unreachable} continue
+        lappend unreachable $line
+    }
+}
+set site [[lindex [$block getRows] 0] getSite]
+foreach name $unreachable {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco hold: no cell $name" }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x - [$site getWidth]}] $y
+    puts "eco hold: $name shifted for pin access"
+}
+
 set ::eco_keep_clock_wires 1
 source flow/eco_close.tcl
