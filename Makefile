@@ -293,11 +293,14 @@ $(TOP)/final.odb: $(TOP)/finish.hash
 # layout; flow/eco_tree_infl.tcl); the second repairs setup, far clock sinks
 # and the SRAMs' clock arrival on the tree round's extracted wires. Pins
 # still over their slew limit then get an SLVT driver, which changes no wire
-# (flow/eco_vt_infl.tcl). The database is then built again from the DEF with
-# the lane's final view, the floorplan's core area and the supply shapes off
-# the blocks' obstructions (flow/relink_infl.tcl). A further round mends
-# the hold misses that are left (flow/eco_hold_infl.tcl), and threshold swaps
-# then repair setup without a reroute (flow/eco_skew_vt_infl.tcl). Clock cells
+# (flow/eco_vt_infl.tcl). A further round mends the hold misses that are
+# left (flow/eco_hold_infl.tcl). The database is then built again from the
+# DEF with the lane's final view, the floorplan's core area and the supply
+# shapes off the blocks' obstructions (flow/relink_infl.tcl), and threshold
+# swaps repair setup without a reroute (flow/eco_skew_vt_infl.tcl). The hold
+# round comes before the rebuild, whose database has no route guides: there,
+# on r25's layout, its reroute of 31 nets among neighbours that it could not
+# reroute stalled at 223 violations (r27). Clock cells
 # then take a faster threshold where a top sink comes after the lanes' latest,
 # and RVT where it comes more than the skew limit before it, again without a
 # reroute (flow/eco_clock_vt_infl.tcl, with the floor and ceiling that
@@ -358,29 +361,29 @@ $(TOP)/eco_vt.done: $(TOP)/eco_vt.hash
 	$(SNAPSHOT) save vt
 	cp $< $@
 
-$(TOP)/eco_relink.hash: $(TOP)/eco_vt.done FORCE
+$(TOP)/eco_relink.hash: $(TOP)/eco_hold.done FORCE
 	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/relink_infl.tcl $(TOP)/floorplan.odb
 
 $(TOP)/eco_relink.done: $(TOP)/eco_relink.hash
-	$(SNAPSHOT) restore vt
+	$(SNAPSHOT) restore hold
 	$(TOP_ECO_ENV) $(OPENROAD) flow/relink_infl.tcl > $(TOP)/relink.log 2>&1 || (tail -30 $(TOP)/relink.log; false)
 	$(SNAPSHOT) save relink
 	cp $< $@
 
-$(TOP)/eco_hold.hash: $(TOP)/eco_relink.done FORCE
+$(TOP)/eco_hold.hash: $(TOP)/eco_vt.done FORCE
 	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_hold_infl.tcl
 
 $(TOP)/eco_hold.done: $(TOP)/eco_hold.hash
-	$(SNAPSHOT) restore relink
+	$(SNAPSHOT) restore vt
 	$(TOP_ECO_ENV) scripts/eco_run.sh $(TOP) flow/eco_hold_infl.tcl
 	$(SNAPSHOT) save hold
 	cp $< $@
 
-$(TOP)/eco_skewvt.hash: $(TOP)/eco_hold.done FORCE
+$(TOP)/eco_skewvt.hash: $(TOP)/eco_relink.done FORCE
 	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_skew_vt_infl.tcl flow/vt_swap.tcl
 
 $(TOP)/eco_skewvt.done: $(TOP)/eco_skewvt.hash
-	$(SNAPSHOT) restore hold
+	$(SNAPSHOT) restore relink
 	$(TOP_ECO_ENV) $(OPENROAD) flow/eco_skew_vt_infl.tcl > $(TOP)/eco_skew_vt_infl.log 2>&1 || (tail -30 $(TOP)/eco_skew_vt_infl.log; false)
 	$(SNAPSHOT) save skewvt
 	cp $< $@
