@@ -468,6 +468,36 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - -
      - 0
      - 49.6%
+   * - r27
+     - top
+     - 024cf53 RTL, d956748 flow
+     - register-tree round on the first round's layout (two links off bank SRAM 2, 89 nets rerouted; 899 to 0 violations in four passes)
+     - -96.3
+     - -750
+     - -28.4 (fast)
+     - -
+     - 0
+     - 49.6%
+   * - r27
+     - top
+     - 024cf53 RTL, d956748 flow
+     - second ECO round on the tree round's layout (5,252 nets rerouted; 13,454 to 0 violations in five passes); clock 476.1 to 616.2 ps at slow, clock-pin slew 53.8 ps
+     - -47.3
+     - -320
+     - -23.0 (fast)
+     - -
+     - 0
+     - 49.6%
+   * - r27
+     - top
+     - 024cf53 RTL, 9b193c7 flow
+     - slew step and rebuild from the DEF (edge and port-skew rounds out of the chain); hold round on the rebuilt database stopped at 241, 223, 223 violations; started again before the rebuild (b61d338)
+     - -47.3
+     - -320
+     - -23.0 (fast)
+     - -
+     - -
+     - 49.6%
    * - r26
      - top
      - RTL 024cf53, generator c9bfc25, runner 5ae7324 (run from the working tree before that commit)
@@ -479,4 +509,4 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - -
      - -
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``, ``r22_top_port_skew.rst``, ``r23_top_port_skew_eco.rst``, ``r24_top_clock_skew_and_rebuild.rst``, ``r25_invalid_codes_rebuild.rst``, ``r26_throughput_ratio.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r25 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r25, SIGNOFF PASS), ``infl_place.png`` the placed top of r25, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS as signed off in r24 (SIGNOFF PASS), of the RTL before 024cf53.
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``, ``r22_top_port_skew.rst``, ``r23_top_port_skew_eco.rst``, ``r24_top_clock_skew_and_rebuild.rst``, ``r25_invalid_codes_rebuild.rst``, ``r26_throughput_ratio.rst``, ``r27_top_tree_crossings.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r25 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r25, SIGNOFF PASS), ``infl_place.png`` the placed top of r25, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS as signed off in r24 (SIGNOFF PASS), of the RTL before 024cf53.
