@@ -36,7 +36,7 @@ Timing before the clock tree uses ideal clocks. Top figures rest on the lane's f
 
 ## Closed and open
 
-Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, R4 for the clock change of r16, and T1 from the `overrun` suite); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9 and changed once since for a failing test (f283d7e); the testbench, whose twelve runs pass, the `overrun` suite among them (sustained 3.57 bytes per cycle); mutants at both levels (lane 28 of 30 and top 28 of 30 on f283d7e); gate-level runs of both levels (24 of 24 each); equivalence and the register check of both netlists against their RTL (the lane's distance-base ROM register listed as retimed, r14; the top synthesized with `-nordff`, r16); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order, with every synchronizer's second stage after its first (r08, r16); the top's trunk, balanced branches and tap, with one buffer under each lane's clock pin (r09, r16); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations, finished to GDS, through its ECO stage (66 port buffers, slew, hold, the dist-table SRAM's clock buffer on a strap) and signed off (r19), then rebuilt from synthesis on the RTL of f283d7e and signed off again, SIGNOFF PASS (r20); the top's corridor floorplan (r12); the top routed with no violations, finished to GDS and through a full sign-off run in which rtl, crossings, macros, routing, drc and lvs pass (r16); the top's ECO stage on its routed layout, rerouted clean, with its ports buffered and its port skew within the limit (r18); timing of the views and of the flow's reports on the SPEF read back for each corner, equal to sign-off's (r18); the top rebuilt on the lane of r20 from placement, with its token read registers held at their bus ends and setup at global route repaired by an SLVT swap on the failing paths, routed with no violations in six passes, finished to GDS and rerouted clean after its first and second ECO rounds, with setup, hold and flat timing passing in sign-off and slew within its limit, and a third round that mended the one short, the lane's view in the top's database and `reg_rst_n`'s buffer (r21); the rebuild from the DEF with the floorplan's core area and the top's supply shapes cut off the blocks' obstructions, which cleared the top's last routing short (r22); the top's LEF and Liberty views in `make views` (r22); port skew at the top, with the output queue's clock leaves one stage up the tree, two hold buffers and threshold swaps on the queue's setup paths, all in the Makefile's ECO chain, and the top's full sign-off run, SIGNOFF PASS with 29 checks passed (r23); the flat clock tree's skew, by threshold swaps on 80 of the top's clock buffers in the chain's last step, with the top's full sign-off run SIGNOFF PASS again and all eight of the project's own final-layout checks passing (r24); each level's flow pinned to its thread count, and a stamp and a kept layout for each of the top's ECO rounds (r24); invalid codes that the data end or the next chunk's end cuts, in the header's table entries and the lanes' fit check, with tests that fail on the RTL before (024cf53, c9bfc25); the reference model's unreached slots and crossing test, with jobs that catch the decode survivor of the mutant draw (eec567f); the interface and plan brought to what the RTL does where a reader had to guess (a54a350); sustained throughput against compression ratio (r26); the top's register tree taken off bank SRAM 2 by a round of its own on the routed layout, which took the top's latest sink from 702.3 to 631.2 ps at slow and the worst setup path off the header (r27); CI.
+Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, R4 for the clock change of r16, and T1 from the `overrun` suite); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9 and changed once since for a failing test (f283d7e); the testbench, whose twelve runs pass, the `overrun` suite among them (sustained 3.57 bytes per cycle); mutants at both levels (lane 28 of 30 and top 28 of 30 on f283d7e); gate-level runs of both levels (24 of 24 each); equivalence and the register check of both netlists against their RTL (the lane's distance-base ROM register listed as retimed, r14; the top synthesized with `-nordff`, r16); coverage at 100% of lines and branches at both levels, in CI; both levels placed within the target; the lane's outline sized for 54% routed; scan chains re-laid after the tree in a hold-aware order, with every synchronizer's second stage after its first (r08, r16); the top's trunk, balanced branches and tap, with one buffer under each lane's clock pin (r09, r16); the lane's clock gates kept on their placed sites (r12); the lane routed with no violations, finished to GDS, through its ECO stage (66 port buffers, slew, hold, the dist-table SRAM's clock buffer on a strap) and signed off (r19), then rebuilt from synthesis on the RTL of f283d7e and signed off again, SIGNOFF PASS (r20); the top's corridor floorplan (r12); the top routed with no violations, finished to GDS and through a full sign-off run in which rtl, crossings, macros, routing, drc and lvs pass (r16); the top's ECO stage on its routed layout, rerouted clean, with its ports buffered and its port skew within the limit (r18); timing of the views and of the flow's reports on the SPEF read back for each corner, equal to sign-off's (r18); the top rebuilt on the lane of r20 from placement, with its token read registers held at their bus ends and setup at global route repaired by an SLVT swap on the failing paths, routed with no violations in six passes, finished to GDS and rerouted clean after its first and second ECO rounds, with setup, hold and flat timing passing in sign-off and slew within its limit, and a third round that mended the one short, the lane's view in the top's database and `reg_rst_n`'s buffer (r21; that round's port buffers and lane-edge reroute are out of the chain since r27, which found nothing for them on the new layout, and make top at c3dafa1 runs them); the rebuild from the DEF with the floorplan's core area and the top's supply shapes cut off the blocks' obstructions, which cleared the top's last routing short (r22); the top's LEF and Liberty views in `make views` (r22); port skew at the top, with the output queue's clock leaves one stage up the tree, two hold buffers and threshold swaps on the queue's setup paths, then in the Makefile's ECO chain (the queue's move is out of it since r27, which found the queue within the limit on the new layout; make top at c3dafa1 runs it), and the top's full sign-off run, SIGNOFF PASS with 29 checks passed (r23); the flat clock tree's skew, by threshold swaps on 80 of the top's clock buffers in the chain's last step, with the top's full sign-off run SIGNOFF PASS again and all eight of the project's own final-layout checks passing (r24); each level's flow pinned to its thread count, and a stamp and a kept layout for each of the top's ECO rounds (r24); invalid codes that the data end or the next chunk's end cuts, in the header's table entries and the lanes' fit check, with tests that fail on the RTL before (024cf53, c9bfc25); the reference model's unreached slots and crossing test, with jobs that catch the decode survivor of the mutant draw (eec567f); the interface and plan brought to what the RTL does where a reader had to guess (a54a350); sustained throughput against compression ratio (r26); the top's register tree taken off bank SRAM 2 by a round of its own on the routed layout, which took the top's latest sink from 702.3 to 631.2 ps at slow and the worst setup path off the header (r27); CI.
 
 Open:
 
