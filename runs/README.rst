@@ -498,6 +498,16 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - -
      - -
      - 49.6%
+   * - r27
+     - top
+     - 024cf53 RTL, b61d338 flow
+     - hold round on the slew step's layout (13 hold buffers, 317 nets rerouted; 1,345 to 0 violations in four passes), rebuild from the DEF, setup step (104 cells to SLVT)
+     - +0.3
+     - 0
+     - +3.1 (fast)
+     - -
+     - 0
+     - 49.6%
    * - r26
      - top
      - RTL 024cf53, generator c9bfc25, runner 5ae7324 (run from the working tree before that commit)

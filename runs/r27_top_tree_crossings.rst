@@ -66,6 +66,16 @@ After the second round, the threshold step (``flow/eco_vt_infl.tcl``) found one 
 
 The hold round (``flow/eco_hold_infl.tcl``) on the rebuilt database found 23 endpoints with hold misses (the worst the write enable of history SRAM 2 into its SRAM at fast, -23.0 ps, and ``u_stitcher.track_lane[2]`` to ``track_lane[4]``, -14.1 ps) and put in 13 hold buffers. Its first two starts stopped on the SE pin of ``g_history[1].u_history.wdata[154]``, a scan flop between two hold buffers of the first round, which had no access point; the second start had that flop's nets rerouted from the beginning, as ``scripts/eco_run.sh`` does, and still stopped there, as had the edge round's first start. The round now shifts such a cell by one site before its legalization, which pads every cell that moved (76d8c11). The third start got past that pin, but the rebuilt database has no route guides, so the round rerouted only 31 nets and kept the wires of the 286 nets beside its new cells, and the detailed route read 241, 223 and 223 violations after its first three passes. It was stopped in the fourth. In r23 the same round on a rebuilt database rerouted four nets and converged. The hold round now runs before the rebuild, on the threshold step's layout, where the neighbours keep their guides (b61d338), and the chain was started again from there.
 
+The hold round before the rebuild, the rebuild and the setup step
+-----------------------------------------------------------------
+
+Started again from the slew step's layout (b61d338), the hold round found the same 23 endpoints, put in 13 hold buffers, shifted ``wdata[154]`` by a site, and rerouted 317 nets (14 new or moved cells, 276 nets beside them, all with guides). Its single start routed clean in four passes (1,345, 296, 254, 0 violations), from 05:05 to 05:54 on twelve threads, and no pin was left without access. On its SPEF::
+
+    setup_wns_slow_ps -48.3   setup_tns_slow_ps -321.2   hold_wns_slow_ps +18.1   hold_wns_typical_ps +13.2   hold_wns_fast_ps +3.1
+    clk      slow      8773 pins, insertion  476.1 to  616.1 ps, skew 140.0 ps, clock-pin slew 53.8 ps
+
+The rebuild from the DEF followed with the same figures, and the setup step (``flow/eco_skew_vt_infl.tcl``) swapped 104 cells on the failing paths to SLVT, with no swap sent back for hold: setup +0.3 ps at slow (total 0.0 ps), hold +3.1 ps at fast. The clock threshold step was running when this was written.
+
 Picture
 -------
 
@@ -74,4 +84,4 @@ Picture
 Not run yet
 -----------
 
-The hold round (running again from the slew step's layout when this record was written), the rebuild from the DEF, the setup and clock threshold steps, the final GDS, ``make views``, the top's full sign-off run and ``make check-final`` are still to come.
+The clock threshold step (running when this record was written), the final GDS, ``make views``, the top's full sign-off run and ``make check-final`` are still to come.
