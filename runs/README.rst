@@ -508,6 +508,16 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - -
      - 0
      - 49.6%
+   * - r27
+     - top
+     - 024cf53 RTL, b61d338 flow
+     - clock threshold step (17 cells faster, 20 to RVT), final GDS: end of ``make top``; clock 484.3 to 582.3 ps at slow (skew 97.9 ps)
+     - +0.4
+     - 0
+     - +3.2 (fast)
+     - -
+     - 0
+     - 49.6%
    * - r26
      - top
      - RTL 024cf53, generator c9bfc25, runner 5ae7324 (run from the working tree before that commit)

@@ -76,6 +76,18 @@ Started again from the slew step's layout (b61d338), the hold round found the sa
 
 The rebuild from the DEF followed with the same figures, and the setup step (``flow/eco_skew_vt_infl.tcl``) swapped 104 cells on the failing paths to SLVT, with no swap sent back for hold: setup +0.3 ps at slow (total 0.0 ps), hold +3.1 ps at fast. The clock threshold step was running when this was written.
 
+The clock threshold step
+------------------------
+
+``scripts/clock_floor.py`` on the setup step's files gave the same windows as on the second round's (lanes' latest sink 582.3, 455.2 and 384.8 ps). 154 top sinks lay over the ceiling. With setup at +0.3 ps, the faster thresholds that the first part of the step tried on the shared upper levels of the register tree (``clkbuf_regs_0_clk`` down to ``clkbuf_3_5_1``) each took setup below that and went back; 17 cells lower down stayed. The top's latest sink then still stood over the ceiling by 2.0 ps at slow, 3.5 ps at typical and 3.0 ps at fast, and the step kept it as the ceiling. 20 cells then went to RVT for the early sinks. The step's report, on the unchanged SPEF::
+
+    setup_wns_slow_ps +0.4   hold_wns_slow_ps +18.1   hold_wns_typical_ps +13.2   hold_wns_fast_ps +3.2   (no negative slack at any corner)
+    clk      slow      8773 pins, insertion  484.3 to  582.3 ps, skew  97.9 ps, clock-pin slew 52.1 ps
+    clk      typical   8773 pins, insertion  374.0 to  456.7 ps, skew  82.8 ps, clock-pin slew 46.6 ps
+    clk      fast      8773 pins, insertion  311.0 to  385.8 ps, skew  74.8 ps, clock-pin slew 45.9 ps
+
+So the top's latest sink at slow equals the lanes' latest (582.3 ps), inside the flat insertion limit of 600 ps, and its earliest is 98.0 ps before it, against the skew limit of 100 ps; the flat check itself (``make check-final``, on sign-off's files) has not run. The chain ended with the final GDS streamed and the final DEF checked against the lanes' metal (``make top``, 06:14).
+
 Picture
 -------
 
@@ -84,4 +96,4 @@ Picture
 Not run yet
 -----------
 
-The clock threshold step (running when this record was written), the final GDS, ``make views``, the top's full sign-off run and ``make check-final`` are still to come.
+``make views``, the top's full sign-off run and ``make check-final`` are still to come.
