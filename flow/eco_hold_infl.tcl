@@ -30,6 +30,28 @@ proc eco_parasitics {} {
 }
 eco_parasitics
 
+# A buffer of their own for the test ports
+# Sign-off's electrical check wants one buffer or pad between a port and
+# everything else. With scan_en free in the flow's SDC (8e42786), hold repair
+# put a hold buffer (hold21062) on its port net beside 19 scan enables of
+# reg_clk's chain, and r27's sign-off run failed port_buffers on scan_en.
+# The earlier rounds' port buffering leaves scan_en and test_mode alone, since
+# the SDCs held them constant until then. A test port whose net meets more
+# than one load, or a load that is not a buffer, now gets a buffer beside the
+# port before hold is repaired.
+foreach name {scan_en test_mode} {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} { error "eco hold: no port $name" }
+    set net [$port getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    lassign [$port getFirstPinLocation] found x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name ${name}_port_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    puts "eco hold: $name ([llength $loads] loads) gets a buffer of its own"
+}
+eco_parasitics
+
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 2 -max_buffer_percent 1

@@ -58,14 +58,14 @@ reason = "the register port takes byte addresses of 32-bit registers and ignores
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "each reset pin enters two-stage synchronizers only: rst_n in the clk and reg_clk domains, reg_rst_n in both as well"
+modes = ["func", "shift"]
+reason = "each reset pin enters two-stage synchronizers only: rst_n in the clk and reg_clk domains, reg_rst_n in both as well; shift leaves scan_en and test_mode free, so the same synchronizers are met there"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-modes = ["func"]
-reason = "the core's reset, synchronized in clk, enters reg_clk only through the two-stage synchronizer u_regs.u_core_reset_to_reg"
+modes = ["func", "shift"]
+reason = "the core's reset, synchronized in clk, enters reg_clk only through the two-stage synchronizer u_regs.u_core_reset_to_reg, in shift as in func since shift leaves test_mode free"
 
 # Register port handshake between reg_clk and clk
 [[crossing]]
