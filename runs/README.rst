@@ -518,6 +518,16 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - -
      - 0
      - 49.6%
+   * - r27
+     - top
+     - 024cf53 RTL, b61d338 flow, 2b6977a sign-off configuration
+     - ``signoff run --only`` every layout check but drc: SIGNOFF FAIL, 21 passed; crossings (reset crossings unlisted in shift) and electrical (scan_en without a port buffer) failed, goals in error for want of bench; power 150.16 mW
+     - +0.4
+     - 0
+     - +3.2 (fast)
+     - -
+     - -
+     - 49.6%
    * - r26
      - top
      - RTL 024cf53, generator c9bfc25, runner 5ae7324 (run from the working tree before that commit)

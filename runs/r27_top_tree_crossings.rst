@@ -88,6 +88,20 @@ The clock threshold step
 
 So the top's latest sink at slow equals the lanes' latest (582.3 ps), inside the flat insertion limit of 600 ps, and its earliest is 98.0 ps before it, against the skew limit of 100 ps; the flat check itself (``make check-final``, on sign-off's files) has not run. The chain ended with the final GDS streamed and the final DEF checked against the lanes' metal (``make top``, 06:14).
 
+A partial sign-off run of the top
+---------------------------------
+
+``signoff run signoff/infl.toml -j 14 --out build/signoff/infl_r27a --only`` with every layout check but ``drc`` (and without the RTL checks design, bench, coverage and mutants, which passed on eec567f with the same RTL), on the layout that ``make top`` left (flow of b61d338), in 66 minutes. It is no sign-off, and it ended ``SIGNOFF FAIL infl (not signed off): 21 passed; failed: crossings, electrical, goals``::
+
+    PASS  slack        36 of 36   worst setup +0.4 ps (func SS), worst hold +3.2 ps (func FF); shift: +304.5 ps, +3.2 ps
+    PASS  clocks 16 of 16, ir 2 of 2, lvs 7 of 7, routing 6 of 6, grid 7 of 7, gatesim 24 of 24, rtl 7 of 7, equiv, placement,
+          macros, power (150.16 mW), corners, parasitics, sdc, constrained, exceptions, structure, size, lock, levels
+    FAIL  crossings    unlisted/shift: the four reset synchronizer crossings of rst_n, reg_rst_n and core_rst_n, with no entry for shift
+    FAIL  electrical   port_buffers: scan_en meets logic with no buffer between (a hold buffer and 19 scan enables of reg_clk's chain)
+    ERROR goals        no bench_sustained_bytes_per_cycle figure, since bench was not in the run
+
+Both failures come from shift leaving ``scan_en`` and ``test_mode`` free since 8e42786. The reset entries now name func and shift, and the hold round now gives the test ports a buffer of their own (4ce838c); neither has run yet. The goals error is the partial run's: bench was left out.
+
 Picture
 -------
 
@@ -96,4 +110,4 @@ Picture
 Not run yet
 -----------
 
-``make views``, the top's full sign-off run and ``make check-final`` are still to come.
+``make views`` ran after the chain (views in ``build/views``, not checked beyond their writing). Still to come: the hold round and the rounds after it again with the test-port buffers (4ce838c), the top's full sign-off run with drc, and ``make check-final``.

@@ -6,7 +6,7 @@ Llobregat-INFL is a four-lane speculative Deflate decoder for a storage offload 
 
 ![Lane, finished GDS of r25](runs/infl_lane_route.png)
 
-**The design at this commit is not signed off.** The last full sign-off runs, the lane's (r20, commit 8f3b62b) and the top's (r24, flow of commit 456f717), each ended SIGNOFF PASS, and all eight of the project's own final-layout checks passed on them. But those layouts carry the RTL before 024cf53, which mends how the lanes judge an invalid code that the data end or the next chunk's end cuts (failing tests in the `errors` and `overrun` suites), and they were judged under constraints before 8e42786, with which sign-off's shift mode times `scan_en` and `test_mode` and the flat timing check derates every SRAM by 10%. r25 builds both levels again from synthesis on an empty build folder with `make lane` and `make top`. The lane is rebuilt and signed off: its full `signoff run` ends SIGNOFF PASS with 28 checks passed (setup +57.6 ps, hold +10.1 ps, r25, eec567f). The top has been placed, clocked, routed with no violations, finished and taken through its first ECO round on the new lane's views (r25), and then through a new round that takes two links of its register tree off bank SRAM 2, the second round, the slew step and the rebuild from the DEF (r27): on the second round's layout setup reads -47.3 ps at slow and hold -23.0 ps at fast, with the top's clock at 476.1 to 616.2 ps at slow (first round: -59.2 ps, -15.6 ps, 475.5 to 702.3 ps). The hold round (before the rebuild, now) and the setup step then took the top to setup +0.3 ps at slow and hold +3.1 ps at fast in the flow's timing (r27, b61d338). The clock threshold step then put the top's sinks at 484.3 to 582.3 ps at slow, the latest equal to the lanes' latest, with setup +0.4 ps and hold +3.2 ps (flow timing, every corner), and `make top` ended (r27). The views, the top's sign-off and the own final-layout checks are still to come, so the top and the whole design are not signed off on the new RTL. Figures below name their run and commit. Rows that name r20 to r24 describe the layouts before 024cf53, and stand until r25 and r27 replace them. Records are in `runs/`.
+**The design at this commit is not signed off.** The last full sign-off runs, the lane's (r20, commit 8f3b62b) and the top's (r24, flow of commit 456f717), each ended SIGNOFF PASS, and all eight of the project's own final-layout checks passed on them. But those layouts carry the RTL before 024cf53, which mends how the lanes judge an invalid code that the data end or the next chunk's end cuts (failing tests in the `errors` and `overrun` suites), and they were judged under constraints before 8e42786, with which sign-off's shift mode times `scan_en` and `test_mode` and the flat timing check derates every SRAM by 10%. r25 builds both levels again from synthesis on an empty build folder with `make lane` and `make top`. The lane is rebuilt and signed off: its full `signoff run` ends SIGNOFF PASS with 28 checks passed (setup +57.6 ps, hold +10.1 ps, r25, eec567f). The top has been placed, clocked, routed with no violations, finished and taken through its first ECO round on the new lane's views (r25), and then through a new round that takes two links of its register tree off bank SRAM 2, the second round, the slew step and the rebuild from the DEF (r27): on the second round's layout setup reads -47.3 ps at slow and hold -23.0 ps at fast, with the top's clock at 476.1 to 616.2 ps at slow (first round: -59.2 ps, -15.6 ps, 475.5 to 702.3 ps). The hold round (before the rebuild, now) and the setup step then took the top to setup +0.3 ps at slow and hold +3.1 ps at fast in the flow's timing (r27, b61d338). The clock threshold step then put the top's sinks at 484.3 to 582.3 ps at slow, the latest equal to the lanes' latest, with setup +0.4 ps and hold +3.2 ps (flow timing, every corner), and `make top` ended (r27). A partial sign-off run on that layout (every layout check but drc) passed 21 checks, slack among them (setup +0.4 ps, hold +3.2 ps), and failed crossings (the reset crossings, unlisted in shift now that shift leaves `test_mode` free) and electrical (`scan_en` without a port buffer); both are mended in 4ce838c and not yet run. The hold round and the rounds after it, the top's full sign-off and the own final-layout checks are still to come, so the top and the whole design are not signed off on the new RTL. Figures below name their run and commit. Rows that name r20 to r24 describe the layouts before 024cf53, and stand until r25 and r27 replace them. Records are in `runs/`.
 
 The RTL was frozen at commit 10cb2c9 and has changed twice since, each time for failing tests: f283d7e mended the lane's drain and limit compares (the `overrun` suite, design review row T1), and 024cf53 the table entries of symbols 286, 287, 30 and 31 and the lanes' fit check for invalid codes.
 
@@ -40,7 +40,7 @@ Closed: the specification, interface and integration notes; the design review ta
 
 Open:
 
-- r25 and r27, the new layout of both levels on the RTL of 024cf53 and the constraints of 8e42786, have not ended. The lane went from synthesis through its ECO stage and views and passes its full sign-off run (SIGNOFF PASS, 28 passed; setup +57.6 ps, hold +10.1 ps, IR 0.383% and 0.372% against 0.4%, power 18.42 mW). The top's detailed route was started on a global route that read -112.6 ps of setup at slow, against the rule of starting it only with timing nearly met, and its finish and first ECO round left setup at -59.2 ps on a path inside the header, with the top's clock at 475.5 to 702.3 ps at slow (r25). The cause was the register tree: the tree builder, which places buffers by their sinks, crossed bank SRAM 2 three times below ``clkbuf_0_clk_regs``, and the router took two single-load links round the SRAM's north end (154 and 158 um of wire for 46 and 53 um), so the sinks under ``clkbuf_3_5_1`` became the top's latest, up to 702.3 ps at slow. `flow/eco_tree_infl.tcl` moves the tree's root and one link north of the SRAM and takes out the second link's buffer; rerouted, the top's clock reads 473.5 to 631.2 ps (r27). The second round then moved three history SRAMs' clocks later for their inputs' setup, split two leaves' far sinks and put in 41 hold buffers: setup -47.3 ps at slow (total -320 ps) and hold -23.0 ps at fast, the clock at 476.1 to 616.2 ps with history SRAM 2 the latest, whose delay cells came about 60 ps later routed than estimated. The edge round and the port-skew round found nothing to do on this layout and are out of the chain (make top at c3dafa1 runs both; r27 gives the figures). The hold round first stopped twice on a flop's pin without access and then stalled at 223 violations on the rebuilt database, which has no route guides; it now shifts such cells and runs before the rebuild (b61d338), where it routed clean in four passes, and the setup step's 104 SLVT swaps then left setup at +0.3 ps at slow and hold at +3.1 ps at fast (flow timing). The clock threshold step now first brings the top's sinks under the lanes' latest one: the lanes' latest sink on the new layout is 582.3 ps at slow (flat), and a trial of the step on the second round's layout left the top's sinks inside their windows at every corner (484.4 to 571.2 ps at slow). The clock threshold step first brought sinks over the lanes' latest under it where setup allowed, and left the top's latest sink at 582.3 ps at slow and its earliest 98.0 ps before it, with setup +0.4 ps and hold +3.2 ps. Still to come: `make views`, the top's full sign-off and `make check-final`, and the targets table's timing, clock, IR and layout rows for the new layouts.
+- r25 and r27, the new layout of both levels on the RTL of 024cf53 and the constraints of 8e42786, have not ended. The lane went from synthesis through its ECO stage and views and passes its full sign-off run (SIGNOFF PASS, 28 passed; setup +57.6 ps, hold +10.1 ps, IR 0.383% and 0.372% against 0.4%, power 18.42 mW). The top's detailed route was started on a global route that read -112.6 ps of setup at slow, against the rule of starting it only with timing nearly met, and its finish and first ECO round left setup at -59.2 ps on a path inside the header, with the top's clock at 475.5 to 702.3 ps at slow (r25). The cause was the register tree: the tree builder, which places buffers by their sinks, crossed bank SRAM 2 three times below ``clkbuf_0_clk_regs``, and the router took two single-load links round the SRAM's north end (154 and 158 um of wire for 46 and 53 um), so the sinks under ``clkbuf_3_5_1`` became the top's latest, up to 702.3 ps at slow. `flow/eco_tree_infl.tcl` moves the tree's root and one link north of the SRAM and takes out the second link's buffer; rerouted, the top's clock reads 473.5 to 631.2 ps (r27). The second round then moved three history SRAMs' clocks later for their inputs' setup, split two leaves' far sinks and put in 41 hold buffers: setup -47.3 ps at slow (total -320 ps) and hold -23.0 ps at fast, the clock at 476.1 to 616.2 ps with history SRAM 2 the latest, whose delay cells came about 60 ps later routed than estimated. The edge round and the port-skew round found nothing to do on this layout and are out of the chain (make top at c3dafa1 runs both; r27 gives the figures). The hold round first stopped twice on a flop's pin without access and then stalled at 223 violations on the rebuilt database, which has no route guides; it now shifts such cells and runs before the rebuild (b61d338), where it routed clean in four passes, and the setup step's 104 SLVT swaps then left setup at +0.3 ps at slow and hold at +3.1 ps at fast (flow timing). The clock threshold step now first brings the top's sinks under the lanes' latest one: the lanes' latest sink on the new layout is 582.3 ps at slow (flat), and a trial of the step on the second round's layout left the top's sinks inside their windows at every corner (484.4 to 571.2 ps at slow). The clock threshold step first brought sinks over the lanes' latest under it where setup allowed, and left the top's latest sink at 582.3 ps at slow and its earliest 98.0 ps before it, with setup +0.4 ps and hold +3.2 ps. A partial sign-off run (r27, no drc) then failed only crossings and electrical, on the reset crossings in shift and `scan_en`'s missing port buffer, both mended in 4ce838c and not yet run. Still to come: the hold round and the rounds after it again, `make views` (run once on this layout), the top's full sign-off and `make check-final`, and the targets table's timing, clock, IR and layout rows for the new layouts.
 - Shift timing of `scan_en` and `test_mode` and the flat check's 10% derate on every SRAM are in the constraints and scripts (8e42786) but are judged on no final layout yet. So far: sign-off's early runs on the lane's placement and the top's synthesis pass sdc, constrained and exceptions with the new SDCs (the top's new `scan_en` to `reg_clk` bound matches no path before scan insertion, which only an early run allows), and on the lane's tree stage a session of our own read `scan_en` paths with +4,399 ps of setup and +32.7 ps of hold at slow in shift (placement parasitics, kit Liberty).
 - The flow around the top's rebuild from the DEF: the third ECO round reroutes top wires that lie on a lane's own metal, which the lane's abstract leaves open under its pin windows; the lasting fix is an abstract whose windows leave that metal out. The rebuild cuts the top's M5 strap east of lane 2 back off the lane's bounding-box obstruction; the grid script should leave it out in the first place. The rebuilt database has no global connection rules and no route guides, so the rounds after it set the rules again and keep the wires of nets that they cannot reroute (cd7bf1b); a rebuild that kept both would let them reroute neighbours as the earlier rounds do.
 - The clock tree, flat: closed in r24 (skew 97.7, 86.0 and 84.1 ps, insertion 600.0, 471.8 and 401.0 ps), but with little room. Insertion at slow is 599.97 ps against 600, set by a sink inside lane 1 behind the trunk, which the swaps leave alone; the lanes' pins are reached at about 330 ps at slow, with the trunk on M4 and M5 where the plan puts it on M6 and M7. A trial with SLVT trunk buffers came out 44 ps earlier at the tree stage, and moving all inner clock nets to M6 and M7 took 100 ps off the insertion at global route but detoured signal nets (setup -1,220 ps), so neither change is committed (r21 record). Any later change that makes the lanes' clock later breaks insertion, and any that makes the top's sinks earlier breaks skew, until the trunk is raised. On the lane of r25 the lanes' latest sink reads 582.3 ps at slow, 455.2 ps at typical and 384.8 ps at fast (flat, `scripts/clock_floor.py` on the files of r27's second round), which leaves the top's sinks a window of 484.3 to 580.3 ps at slow.
