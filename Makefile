@@ -326,6 +326,9 @@ TOP_ECO_COMMON := $(LATE_STAGE) $(ECO_SCRIPTS) flow/eco_access_infl.txt scripts/
 	"=$(TOP_ECO_HOLD_MARGIN)"
 TOP_ECO_ENV = LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.flow.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV)
 SNAPSHOT := bash scripts/eco_snapshot.sh $(TOP)
+# From the hold round on, the rounds also time hold from the test pins into
+# reg_clk's cells (constraints/infl.eco.sdc), as sign-off's shift mode does
+TOP_ECO_LATE_ENV = LEVEL=infl THREADS=$(TOP_THREADS) OUT=$(TOP) SDC=constraints/infl.eco.sdc CORNERS="$(CORNERS)" $(BLOCK_ENV)
 
 $(TOP)/eco_r1.hash: $(TOP)/final.odb FORCE
 	@$(HASH) $@ $(TOP)/finish.hash $(TOP_ECO_COMMON) flow/eco_clock_infl.tcl
@@ -366,16 +369,16 @@ $(TOP)/eco_relink.hash: $(TOP)/eco_hold.done FORCE
 
 $(TOP)/eco_relink.done: $(TOP)/eco_relink.hash
 	$(SNAPSHOT) restore hold
-	$(TOP_ECO_ENV) $(OPENROAD) flow/relink_infl.tcl > $(TOP)/relink.log 2>&1 || (tail -30 $(TOP)/relink.log; false)
+	$(TOP_ECO_LATE_ENV) $(OPENROAD) flow/relink_infl.tcl > $(TOP)/relink.log 2>&1 || (tail -30 $(TOP)/relink.log; false)
 	$(SNAPSHOT) save relink
 	cp $< $@
 
 $(TOP)/eco_hold.hash: $(TOP)/eco_vt.done FORCE
-	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_hold_infl.tcl
+	@$(HASH) $@ $< $(TOP_ECO_COMMON) flow/eco_hold_infl.tcl constraints/infl.eco.sdc constraints/infl.flow.sdc constraints/infl.func.sdc
 
 $(TOP)/eco_hold.done: $(TOP)/eco_hold.hash
 	$(SNAPSHOT) restore vt
-	$(TOP_ECO_ENV) scripts/eco_run.sh $(TOP) flow/eco_hold_infl.tcl
+	$(TOP_ECO_LATE_ENV) scripts/eco_run.sh $(TOP) flow/eco_hold_infl.tcl
 	$(SNAPSHOT) save hold
 	cp $< $@
 
@@ -384,7 +387,7 @@ $(TOP)/eco_skewvt.hash: $(TOP)/eco_relink.done FORCE
 
 $(TOP)/eco_skewvt.done: $(TOP)/eco_skewvt.hash
 	$(SNAPSHOT) restore relink
-	$(TOP_ECO_ENV) $(OPENROAD) flow/eco_skew_vt_infl.tcl > $(TOP)/eco_skew_vt_infl.log 2>&1 || (tail -30 $(TOP)/eco_skew_vt_infl.log; false)
+	$(TOP_ECO_LATE_ENV) $(OPENROAD) flow/eco_skew_vt_infl.tcl > $(TOP)/eco_skew_vt_infl.log 2>&1 || (tail -30 $(TOP)/eco_skew_vt_infl.log; false)
 	$(SNAPSHOT) save skewvt
 	cp $< $@
 
@@ -396,7 +399,7 @@ $(TOP)/eco_clockvt.done: $(TOP)/eco_clockvt.hash
 	$(SNAPSHOT) restore skewvt
 	$(PYTHON) scripts/clock_floor.py $(TOP)/final.v $(TOP)/final.spef $(LANE)/final.v $(LANE)/final.spef \
 		$(TOP)/clock_floor $(TOP)/clock_floor.txt
-	$(TOP_ECO_ENV) CLOCK_FLOOR=$(TOP)/clock_floor.txt $(OPENROAD) flow/eco_clock_vt_infl.tcl > $(TOP)/eco_clock_vt_infl.log 2>&1 \
+	$(TOP_ECO_LATE_ENV) CLOCK_FLOOR=$(TOP)/clock_floor.txt $(OPENROAD) flow/eco_clock_vt_infl.tcl > $(TOP)/eco_clock_vt_infl.log 2>&1 \
 		|| (tail -30 $(TOP)/eco_clock_vt_infl.log; false)
 	$(SNAPSHOT) save clockvt
 	cp $< $@

@@ -96,5 +96,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Test pins to chain 20
 # The tester steps both shift clocks together, so scan_en reaches the reg_clk scan
 # flops within the same shift period as the core's, not under the crossing's bound.
-# Their hold stays under the crossing's hold exception above and is not timed.
 set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks reg_clk]
+# The tester may change scan_en and test_mode at a shift edge itself, and nothing
+# holds them stable around a reg_clk edge, so their hold into reg_clk's cells is
+# timed from reg_clk's mean arrival as well. The crossing's hold exception covers
+# only the clk reference, and the minimum delay adds no setup check.
+set_input_delay {*}$register -min 0 -add_delay [get_ports {scan_en test_mode}]

@@ -52,6 +52,9 @@ foreach name {scan_en test_mode} {
 }
 eco_parasitics
 
+# From this round on the SDC is constraints/infl.eco.sdc, which also times hold
+# from scan_en and test_mode into reg_clk's cells (shift mode's check), so the
+# repair below mends misses there too.
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 2 -max_buffer_percent 1
