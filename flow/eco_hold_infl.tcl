@@ -44,7 +44,8 @@ foreach name {scan_en test_mode} {
     if {$port eq "NULL"} { error "eco hold: no port $name" }
     set net [$port getNet]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set first_master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [$first_master getName]]} continue
     lassign [$port getFirstPinLocation] found x y
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [$net getName] -buffer_name ${name}_port_buffer \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
