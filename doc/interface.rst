@@ -136,7 +136,7 @@ No port takes a transfer while the logic behind it is in reset. ``in_ready`` and
 Register port
 -------------
 
-A request holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable until ``reg_ack`` is seen high, and drops ``reg_req`` in the cycle after that. ``reg_ack`` is high for exactly one ``reg_clk`` cycle, with the read data in ``reg_rdata`` in that cycle. The request crosses to ``clk`` through a four-phase handshake. At the stated clock rates ``reg_ack`` rises at the latest on the fourth rising edge of ``reg_clk`` after the first one at which ``reg_req`` is high. A request raised in the cycle after the previous one dropped ``reg_req`` waits for that handshake to close, and one raised in the first two ``reg_clk`` cycles after a reset has risen waits for the reset synchronizers. For either, ``reg_ack`` rises at the latest on the fifth edge.
+A request holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable until ``reg_ack`` is seen high, and drops ``reg_req`` in the cycle after that. ``reg_ack`` is high for exactly one ``reg_clk`` cycle, with the read data in ``reg_rdata`` in that cycle. The request crosses to ``clk`` through a four-phase handshake. At the stated clock rates ``reg_ack`` rises at the latest on the fourth rising edge of ``reg_clk`` after the first one at which ``reg_req`` is high. A request raised in the cycle after the previous one dropped ``reg_req`` waits for that handshake to close, and one raised in the first two ``reg_clk`` cycles after a reset has risen waits for the reset synchronizers. For either, ``reg_ack`` rises at the latest on the fifth edge, or on the sixth for a request raised in the first ``reg_clk`` cycle after ``rst_n`` has risen.
 
 Addresses that are not in the table read as zero, and writes to them are ignored. Bits not named read as zero.
 
