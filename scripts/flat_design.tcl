@@ -92,23 +92,47 @@ if {$level eq "infl"} {
 }
 
 # Parasitics on every driven net
-# Unused input ports have none. A port's net carries the port's name here.
+# Unused input ports have none, nor do outputs that drive no net (the clock
+# tree's dummy loads). A port's net carries the port's name here.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> stated]} {
+    error "report_parasitic_annotation gave no count of unannotated drivers"
+}
+# A second section lists drivers whose nets are partly annotated: none may be.
+if {[regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] && $partial} {
+    error "$partial drivers have partly annotated nets"
+}
 set bare {}
+set listed 0
+set open_outputs 0
+set section {}
 foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ (.*)$} $line -> section]} continue
     if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+    if {$section ne "unannotated drivers."} { error "unexpected line in the annotation report: $line" }
+    incr listed
     set net {}
+    set pin {}
     foreach pattern [list $name [string map {[ \\[ ] \\]} $name]] {
-        if {[llength $net]} break
+        if {[llength $net] || [llength $pin]} break
         if {[llength [get_ports -quiet $pattern]]} {
             set net [get_nets -quiet $pattern]
         } elseif {[llength [set pin [get_pins -quiet $pattern]]]} {
-            set net [get_nets -quiet -of_objects $pin]
+            set net [sta::Pin_net $pin]
+            if {$net eq "NULL"} { set net {} }
         }
     }
-    if {![llength $net]} { error "no net found for the unannotated driver $name" }
+    if {![llength $net]} {
+        if {[llength $pin] == 1 && [get_property $pin direction] eq "output"} {
+            incr open_outputs
+            continue
+        }
+        error "no net found for the unannotated driver $name"
+    }
     if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} { lappend bare $name }
 }
+if {$listed != $stated} { error "report_parasitic_annotation stated $stated unannotated drivers and listed $listed" }
+puts "parasitics: $stated unannotated drivers, $open_outputs of them outputs on no net, [llength $bare] driving inputs"
 if {[llength $bare]} { error "[llength $bare] driven nets have no parasitics, first [lindex $bare 0]" }
 
 # Constraints, as sign-off reads them
