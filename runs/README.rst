@@ -528,6 +528,36 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - -
      - -
      - 49.6%
+   * - r28
+     - top
+     - 024cf53 RTL, 492b51f flow and constraints
+     - hold round again on r27's threshold-step layout, with ``scan_en``'s port buffer and shift hold from the test pins into ``reg_clk``'s cells (13 hold buffers, 346 nets rerouted; 1,392 to 0 violations in four passes), rebuild from the DEF
+     - -48.2
+     - -320
+     - +3.1 (fast)
+     - -
+     - 0
+     - 49.6%
+   * - r28
+     - top
+     - 024cf53 RTL, 492b51f flow and constraints
+     - setup step (104 cells to SLVT), clock threshold step (17 cells faster, 37 swapped in all), final GDS: end of ``make top``; clock 484.3 to 582.3 ps at slow (skew 97.9 ps)
+     - +0.3
+     - 0
+     - +3.2 (fast)
+     - -
+     - 0
+     - 49.6%
+   * - r28
+     - top
+     - 024cf53 RTL, 492b51f flow, constraints and sign-off configuration
+     - ``signoff run signoff/infl.toml --record``: SIGNOFF PASS, 29 passed; shift hold ``scan_en`` to ``reg_clk``'s SE pins +3.7 ps at fast; power 150.16 mW; ``make check-final`` 8 of 8 (flat, every SRAM at 10%: setup +0.3 ps, hold +3.2 ps; clock 582.3 ps insertion, 98.0 ps skew at slow)
+     - +0.3
+     - 0
+     - +3.2 (fast)
+     - -
+     - 0
+     - 49.6%
    * - r26
      - top
      - RTL 024cf53, generator c9bfc25, runner 5ae7324 (run from the working tree before that commit)
@@ -539,4 +569,4 @@ Each row is one run of the flow or the sign-off command that decided something. 
      - -
      - -
 
-Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``, ``r22_top_port_skew.rst``, ``r23_top_port_skew_eco.rst``, ``r24_top_clock_skew_and_rebuild.rst``, ``r25_invalid_codes_rebuild.rst``, ``r26_throughput_ratio.rst``, ``r27_top_tree_crossings.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r25 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r25, SIGNOFF PASS), ``infl_place.png`` the placed top of r25, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS as signed off in r24 (SIGNOFF PASS), of the RTL before 024cf53.
+Records: ``r01_first_synthesis.rst``, ``r02_placement.rst``, ``r03_test_pins.rst``, ``r04_top_placement.rst``, ``r05_lane_clock_tree.rst``, ``r06_channels.rst``, ``r07_lane_route.rst``, ``r08_lane_outline_and_chains.rst``, ``r09_top_clock_tree.rst``, ``r10_top_global_route.rst``, ``r11_lane_route.rst``, ``r12_gate_sites_and_corridor.rst``, ``r13_lane_signoff.rst``, ``r14_lane_eco.rst``, ``r15_top_route.rst``, ``r16_top_second_pass.rst``, ``r17_lane_eco.rst``, ``r18_top_eco.rst``, ``r19_lane_eco.rst``, ``r20_lane_rebuild.rst``, ``r21_top_rebuild.rst``, ``r22_top_port_skew.rst``, ``r23_top_port_skew_eco.rst``, ``r24_top_clock_skew_and_rebuild.rst``, ``r25_invalid_codes_rebuild.rst``, ``r26_throughput_ratio.rst``, ``r27_top_tree_crossings.rst``, ``r28_shift_hold_signoff.rst``. Pictures: ``infl_lane_place.png`` is the placed lane of r25 (110.1 x 110.2 um core, flops dark), ``infl_lane_route.png`` the lane's GDS after its ECO stage (r25, SIGNOFF PASS), ``infl_place.png`` the placed top of r25, with the corridor under the lanes and the token registers held at their bus ends, and ``infl_route.png`` the top's GDS as signed off in r28 (SIGNOFF PASS), of the RTL of 024cf53.

@@ -3,19 +3,19 @@ infl,bench_cycles,34583
 infl,bench_peak_end_ns,43015.3
 infl,bench_peak_start_ns,1286.56
 infl,bench_sustained_bytes_per_cycle,3.5721
-infl,cell_area_um2,7807.23
-infl,core_area_um2,151961
-infl,die_area_um2,160254
-infl,excepted_endpoints,368
-infl,exceptions,20
-infl,hold_slack_ns,0.005812
-infl,max_delays_ns,1.25
+infl,cell_area_um2,7901.78
+infl,core_area_um2,152160
+infl,die_area_um2,160404
+infl,excepted_endpoints,18300
+infl,exceptions,19
+infl,hold_slack_ns,0.003189
+infl,max_delays_ns,11.25
 infl,period_ns,1.25
-infl,power_mw,150.21
-infl,setup_slack_ns,0.009044
-infl,synth_cells,46006
-infl,timed_endpoints,41728
-infl,wire_length_um,988110
+infl,power_mw,150.156
+infl,setup_slack_ns,0.000318
+infl,synth_cells,45910
+infl,timed_endpoints,50652
+infl,wire_length_um,994919
 infl_lane,bench_cycles,34583
 infl_lane,bench_peak_end_ns,43015.3
 infl_lane,bench_peak_start_ns,1286.56
