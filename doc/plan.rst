@@ -536,7 +536,7 @@ Every flip-flop is on a scan chain. A lane has four chains, and its chains leave
 RTL freeze
 ----------
 
-The RTL is frozen at commit 10cb2c9. Since then it changes only for a reason from a report, a review or a failing test, and each such change names its reason in the commit. The first came from a failing test (f283d7e): the lane's control measured token pointers from the chunk's head in 9 bits, so a restarted pass that ran past 512 tokens hung the lane in its drain phase (the overrun suite, design review row T1). The fix synthesizes to 18,846 logic cells against 18,900 for the same flow before it, and the outline below stands. The second came from failing tests in the errors and overrun suites (024cf53): the header wrote the entries of symbols 286, 287, 30 and 31 without their code length and the lanes judged an invalid code by its first bit, so a code cut by the data end or by the next chunk's end ended a valid job with ``INVALID_CODE``. The header and the lane's decode change, the lane synthesizes to 18,829 logic cells and the top's own logic to 43,088 (r25), and the outline stands. The lane's outline follows from the frozen RTL: 19,036 logic cells at a sync depth of 128, a core of 110.11 x 110.16 um sized for 50% at the floorplan and 53.2% at global route (flow of b29a4ee), and a die of 112.27 x 112.32 um with its 1.08 um margins.
+The RTL is frozen at commit 10cb2c9. Since then it changes only for a reason from a report, a review or a failing test, and each such change names its reason in the commit. The first came from a failing test (f283d7e): the lane's control measured token pointers from the chunk's head in 9 bits, so a restarted pass that ran past 512 tokens hung the lane in its drain phase (the overrun suite, design review row T1). The fix synthesizes to 18,846 logic cells against 18,900 for the same flow before it, and the outline below stands. The second came from failing tests in the errors and overrun suites (024cf53): the header wrote the entries of symbols 286, 287, 30 and 31 without their code length and the lanes judged an invalid code by its first bit, so a code cut by the data end or by the next chunk's end ended a valid job with ``INVALID_CODE``. The header and the lane's decode change, the lane synthesizes to 18,829 logic cells and the top's own logic to 43,088 (r25), and the outline stands. Both levels were laid out again on that RTL: the lane signs off in r25 (eec567f) and the top in r28 (492b51f). The lane's outline follows from the frozen RTL: 19,036 logic cells at a sync depth of 128, a core of 110.11 x 110.16 um sized for 50% at the floorplan and 53.2% at global route (flow of b29a4ee), and a die of 112.27 x 112.32 um with its 1.08 um margins.
 
 Floorplan
 ---------
