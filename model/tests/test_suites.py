@@ -31,6 +31,23 @@ class Suites(unittest.TestCase):
                                  (job.output, job.error, job.end_position, job.final_block,
                                   job.tables_valid), (name, index))
 
+    def test_first_chunk_past_zero(self):
+        # The job's first chunk is the one that holds its first symbol; these jobs make
+        # lanes 1 and 2 start a job, and the empty one commits at lane 2.
+        first_chunks = set()
+        empty_chunks = set()
+        state = DeviceState()
+        for job in read_suite(CASES, "dynamic"):
+            result, state = decode_job(job.data, job.start_bit, job.header, job.new_stream, state)
+            if job.header and not result.error:
+                chunk = result.first_pos // CHUNK_BITS
+                if result.first_pos < 8 * len(job.data):
+                    first_chunks.add(chunk)
+                else:
+                    empty_chunks.add(chunk)
+        self.assertLessEqual({1, 2}, first_chunks)
+        self.assertIn(2, empty_chunks)
+
     def test_speculative_equals_plain(self):
         for name in SUITES:
             state = DeviceState()

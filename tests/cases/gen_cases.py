@@ -584,6 +584,33 @@ def dynamic(suite):
         suite.add(stream[byte:byte + length], start_bit=block["start"] % 8, header=True,
                   new_stream=index == 0, note="zlib block %d of a stream" % index)
 
+    # Headers whose first symbol lies past chunk 0, so the job's first chunk is 1 or 2
+    # and another lane than lane 0 starts it.
+    counts = [rng.randint(1, 1000) if symbol % 3 else rng.randint(1, 5) for symbol in range(LITLEN_SYMBOLS)]
+    litlen = limited_lengths(counts, 15)
+    dist = limited_lengths([rng.randint(1, 300) for _ in range(DIST_SYMBOLS)], 15)
+    for cl_lengths, start_bit, count, note in (
+            (LONGEST_CL_LENGTHS, 0, 2500, "longest header, first symbol at bit 2,286 in chunk 2"),
+            (FOUR_BIT_CL_LENGTHS, 5, 2500, "header of 1,338 bits from bit 5, first symbol in chunk 1"),
+            (LONGEST_CL_LENGTHS, 2, None, "longest header alone from bit 2, ending at the data end in chunk 2")):
+        symbols = [] if count is None else uniform_symbols(rng, count, litlen, dist)
+        data = block_bytes(lambda writer: long_header_block(writer, litlen, dist, cl_lengths, symbols,
+                                                            count is not None), start_bit, fill_seed=start_bit)
+        suite.add(data, start_bit=start_bit, header=True, new_stream=True, note=note)
+
+
+# Code-length codes that give every length a code of its own: 7 bits each for lengths 0 to 15
+# (with 16, 17 and 18 on 1, 2 and 3 bits, never used), or 4 bits each with 16 to 18 left out.
+LONGEST_CL_LENGTHS = [7] * 16 + [1, 2, 3]
+FOUR_BIT_CL_LENGTHS = [4] * 16 + [0, 0, 0]
+
+
+def long_header_block(writer, litlen, dist, cl_lengths, symbols, eob):
+    """A dynamic block whose header codes each of its 316 lengths alone, with no repeat."""
+    cl_symbols = [(length, 0) for length in list(litlen) + list(dist)]
+    write_header_fields(writer, True, len(litlen), len(dist), cl_lengths, cl_symbols)
+    write_symbols(writer, symbols, litlen, dist, eob)
+
 
 # Copies
 
