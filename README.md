@@ -6,7 +6,7 @@ Llobregat-INFL is a four-lane speculative Deflate decoder for a storage offload 
 
 ![Lane, finished GDS of r25, as signed off](runs/infl_lane_route.png)
 
-**Both levels are signed off on the RTL of commit 024cf53.** The lane's full `signoff run` ends SIGNOFF PASS with 28 checks passed (r25: flow, constraints and sign-off configuration of eec567f), and the top's ends SIGNOFF PASS with 29 passed, its `levels` check among them, which reads the lane's verdict (r28: flow, constraints and sign-off configuration of 492b51f). All eight of the project's own final-layout checks (`make check-final`) pass on those two runs (r28, scripts of 8bcd643). The figures below come from those runs unless a row names another run; the commits after 492b51f change documents, run records and the own flat checks' parasitics step (8bcd643, same figures), not the RTL, flow or constraints. `signoff/pending` holds no row. Records are in `runs/`.
+**Both levels are signed off on the RTL of commit 024cf53.** The lane's full `signoff run` ends SIGNOFF PASS with 28 checks passed (r25: flow, constraints and sign-off configuration of eec567f), and the top's ends SIGNOFF PASS with 29 passed, its `levels` check among them, which reads the lane's verdict (r28: flow, constraints and sign-off configuration of 492b51f). All eight of the project's own final-layout checks (`make check-final`) pass on those two runs (r28, scripts of 8bcd643). The figures below come from those runs unless a row names another run; the commits after 492b51f change documents, run records, the own flat checks' parasitics step (8bcd643, same figures) and the test jobs (4ac14a0: three `dynamic` jobs whose first symbol lies past chunk 0; the bench passes 16 of 16 items on it in `make ci`, with sustained 3.5721 bytes per cycle and the peak run at 34,583 cycles as in r28, and the top's mutant draw gives the same 28 of 30 and 19 of 20), not the RTL, flow or constraints. `signoff/pending` holds no row. Records are in `runs/`.
 
 The RTL was frozen at commit 10cb2c9 and has changed twice since, each time for failing tests: f283d7e mended the lane's drain and limit compares (the `overrun` suite, design review row T1), and 024cf53 the table entries of symbols 286, 287, 30 and 31 and the lanes' fit check for invalid codes.
 
@@ -35,7 +35,7 @@ The RTL was frozen at commit 10cb2c9 and has changed twice since, each time for 
 
 ## Closed and open
 
-Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, R4 for the clock change of r16, and T1 from the `overrun` suite); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9 and changed twice since for failing tests (f283d7e, 024cf53); the testbench, whose twelve runs pass, the `overrun` suite among them (sustained 3.57 bytes per cycle); invalid codes that the data end or the next chunk's end cuts, in the header's table entries and the lanes' fit check, with tests that fail on the RTL before (024cf53, c9bfc25), and the reference model's unreached slots and crossing test, with jobs that catch the decode survivor of the mutant draw (eec567f); mutants, gate-level runs, equivalence, the register check and coverage at both levels; the lane's outline sized for 54% routed, its clock gates on their placed sites (r12) and scan chains re-laid after the tree in a hold-aware order (r08, r16); the lane rebuilt from synthesis on the RTL of 024cf53, routed with no violations, through its ECO stage and signed off, SIGNOFF PASS (r25); the top's corridor floorplan (r12), trunk, balanced branches and tap (r09, r16); the top rebuilt on the lane of r25 from synthesis (r25), its register tree taken off bank SRAM 2 by a round of its own on the routed layout (r27), its chain of ECO rounds (second round, slew step, hold round with the test ports' buffers, rebuild from the DEF, setup step, clock threshold step) run to the end, and signed off, SIGNOFF PASS with 29 checks passed (r28); shift mode timing `scan_en` and `test_mode` under the port budget, with hold from both into `reg_clk`'s cells timed against `reg_clk` as well (7a3cd7a; `test_mode` reaches no `reg_clk` cell), and the settle time stated in the integration notes' Test section; the flat timing check with every SRAM master derated by 10% (8e42786), passing on r28; the flat clock tree within 600 ps of insertion and 100 ps of skew (r28); port skew at the top (r23, r28); the top's LEF and Liberty views in `make views`, written one corner a session (r22, r28); the interface's register-port latency after a reset; sustained throughput against compression ratio (r26); CI.
+Closed: the specification, interface and integration notes; the design review table (DR-1 to DR-13, R2, R3, R4 for the clock change of r16, and T1 from the `overrun` suite); the reference model and its suites; the full RTL of both levels, frozen at 10cb2c9 and changed twice since for failing tests (f283d7e, 024cf53); the testbench, whose twelve runs pass, the `overrun` suite among them (sustained 3.57 bytes per cycle); invalid codes that the data end or the next chunk's end cuts, in the header's table entries and the lanes' fit check, with tests that fail on the RTL before (024cf53, c9bfc25), and the reference model's unreached slots and crossing test, with jobs that catch the decode survivor of the mutant draw (eec567f); jobs whose first symbol lies in chunk 2 or chunk 1 (headers of 2,286 and 1,338 bits), so that a lane other than lane 0 starts the job, which catch the resolver's first chunk taken from the wrong bits of the first position, and a model test that the suite keeps them (4ac14a0); mutants, gate-level runs, equivalence, the register check and coverage at both levels; the lane's outline sized for 54% routed, its clock gates on their placed sites (r12) and scan chains re-laid after the tree in a hold-aware order (r08, r16); the lane rebuilt from synthesis on the RTL of 024cf53, routed with no violations, through its ECO stage and signed off, SIGNOFF PASS (r25); the top's corridor floorplan (r12), trunk, balanced branches and tap (r09, r16); the top rebuilt on the lane of r25 from synthesis (r25), its register tree taken off bank SRAM 2 by a round of its own on the routed layout (r27), its chain of ECO rounds (second round, slew step, hold round with the test ports' buffers, rebuild from the DEF, setup step, clock threshold step) run to the end, and signed off, SIGNOFF PASS with 29 checks passed (r28); shift mode timing `scan_en` and `test_mode` under the port budget, with hold from both into `reg_clk`'s cells timed against `reg_clk` as well (7a3cd7a; `test_mode` reaches no `reg_clk` cell), and the settle time stated in the integration notes' Test section; the flat timing check with every SRAM master derated by 10% (8e42786), passing on r28; the flat clock tree within 600 ps of insertion and 100 ps of skew (r28); port skew at the top (r23, r28); the top's LEF and Liberty views in `make views`, written one corner a session (r22, r28); the interface's register-port latency after a reset; sustained throughput against compression ratio (r26); CI.
 
 Scripts that the current layout no longer needs stay in `flow/`, outside the build and CI: the top's edge round (`flow/eco_edge_infl.tcl`, port buffers and the reroute of top wires on a lane's metal) and port-skew round (`flow/eco_skew_infl.tcl`, the output queue's clock one stage up the tree) found nothing to do on r27's layout and left the chain there; `make top` at commit c3dafa1 runs both.
 
